@@ -1,0 +1,406 @@
+Scad-SRF specification
+======================
+
+Scad-SRF fuses aligned bursts of mono and Bayer color frames onto an output grid of twice the base resolution. It is the super-resolution stage of a phone camera ISP. Six identical partitions (``srf_part``, instances ``u_part0`` to ``u_part5``) each accumulate one 64 x 64-point output patch in sixteen SRAM banks. Shared top logic (``scad_srf``) dispatches the input stream to the partitions, collects their finished patches and normalizes them onto the output stream. The block runs at 1.45 GHz on ASAP7, with full scan, March C- memory BIST and an IEEE 1149.1 TAP.
+
+This document is the reference for the RTL, the reference model and the testbench. The port and register view is in the interface description, and the plan of the floorplan and clocks in the sections below.
+
+Levels and parameters
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - SRAMs
+   * - top
+     - ``scad_srf``
+     - 1
+     - none of its own
+   * - partition
+     - ``srf_part``
+     - ``u_part0`` to ``u_part5``
+     - 16 ``fakeram_256x128``, 6 ``fakeram_256x64``
+
+``LANES`` (package ``srf_pkg``) is the number of weight lanes in a partition. It is 4 or 8, so that every lane owns 16/``LANES`` banks, and it is fixed after the first synthesis at the value whose partition cell count lies nearest 50,000. The partition takes ``LANES`` from the package, and the top reads the same constant for the identification register, so ``srf_part`` is instantiated without a parameter override.
+
+Data formats
+------------
+
+Segments
+~~~~~~~~
+
+The input stream carries segments. A segment is one header beat, marked by ``s_axis_tuser[0]``, followed by zero or more data beats of one frame of one patch. ``s_axis_tlast`` marks the last beat of the segment, which is the header beat itself when the segment has no data.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - ``part``
+     - partition 0 to 5
+   * - 6:3
+     - ``frame``
+     - 0 to 7 mono, 8 to 15 color; frame 0 is the base frame
+   * - 12:7
+     - ``row``
+     - first row of the segment (pixel row for mono, quad row for color)
+   * - 20:13
+     - ``align_x``
+     - signed horizontal alignment of the frame, in 1/64 base pixel
+   * - 28:21
+     - ``align_y``
+     - signed vertical alignment, in 1/64 base pixel
+   * - 29
+     - ``last``
+     - last segment of the patch
+   * - 63:30
+     - reserved
+     - ignored
+
+Every frame covers a 36 x 36-pixel window. The output patch covers the centre 32 x 32 pixels of that window, so the window has a halo of two pixels on each side.
+
+A mono data beat holds four adjacent pixels of one row, pixel 4b + i in bits 16i + 15 to 16i for beat b of the row. A mono row is 9 beats and a mono frame has 36 rows. Each pixel is one mono sample.
+
+A color data beat holds one Bayer quad, R in bits 15:0, Gr in 31:16, Gb in 47:32 and B in 63:48. Beat b of quad row r covers pixels 2b to 2b + 1 of pixel rows 2r and 2r + 1. A color row is 18 beats and a color frame has 18 quad rows. Each quad is one color sample at the quad's centre, with the values R, G = (Gr + Gb) >> 1 and B.
+
+Data beat n of a segment (counting from 0 after the header) belongs to row ``row`` + (n div W) and column n mod W, where W is 9 for mono and 18 for color. Samples in rows past the end of the frame (36 mono, 18 color) are dropped without an error.
+
+Positions and footprints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Positions on the output grid are held in units of 1/32 of a grid point. A grid point is half a base pixel, and grid point (0, 0) lies on base pixel (2, 2) of the window. For a mono sample at pixel (x, y) and a color sample at quad (x, y):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample
+     - U (horizontal)
+     - V (vertical)
+   * - mono
+     - 64 (x - 2) + ``align_x``
+     - 64 (y - 2) + ``align_y``
+   * - color
+     - 128 x - 96 + ``align_x``
+     - 128 y - 96 + ``align_y``
+
+The sample's footprint is the 4 x 4 grid points from (bx, by) to (bx + 3, by + 3), with bx = (U >>> 5) - 1, fx = U mod 32, and by and fy likewise from V (arithmetic shift, so bx is floored). The offset of footprint column j (0 to 3) from the sample is DX = 32 (j - 1) - fx, in 1/32 grid point, and DY = 32 (k - 1) - fy for footprint row k. DX and DY lie in -63 to 64. Footprint points outside 0 to 63 in either axis are dropped. bx and by lie in -9 to 68 and fit a signed 8-bit field.
+
+Banks
+~~~~~
+
+Grid point (gx, gy) lies in bank (gx mod 4) + 4 (gy mod 4) at address 16 (gy div 4) + (gx div 4). Any footprint touches each of the sixteen banks exactly once. Bank b holds, for each of its 256 points, the 128-bit word below.
+
+.. list-table:: Bank word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:104
+     - Y sum
+   * - 103:80
+     - R sum
+   * - 79:56
+     - G sum
+   * - 55:32
+     - B sum
+   * - 31:16
+     - mono weight
+   * - 15:0
+     - color weight
+
+Every field adds modulo its width. The widths are derived in the section on sum widths, and no field can wrap in a patch of at most eight frames of each kind.
+
+Structure tensor and kernels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kernel of base pixel (x, y) is derived from the upper eight bits of the base frame's pixels, P = pixel >> 8. Let W(i, j) = P(clamp(x + i), clamp(y + j)) for i and j in -2 to 2, where clamp limits a coordinate to 0 to 35. For each of the nine inner positions (i, j) with i and j in -1 to 1:
+
+* gx = W(i + 1, j) - W(i - 1, j)
+* gy = W(i, j + 1) - W(i, j - 1)
+
+The tensor sums are Sxx = sum of gx², Syy = sum of gy² and Sxy = sum of gx gy over the nine positions, and T = Sxx + Syy. Sxx and Syy fit 20 bits, Sxy a signed 21 bits. The normalized terms are zero where T < 64. Otherwise, with m = floor(log2 T) and s = max(m - 7, 0), they are nxx = Sxx >> s, nyy = Syy >> s and nxy = Sxy >>> s, which lie in 0 to 255 and -128 to 127. The kernel coefficients are
+
+* k11 = 32 + (nxx >> 1), in 32 to 159
+* k22 = 32 + (nyy >> 1), in 32 to 159
+* k12 = nxy >>> 1, in -64 to 63
+
+The weight falls faster across an edge than along it, because the gradient across an edge raises the coefficient of that axis. The constant 32 keeps every kernel positive definite and gives a flat area a round footprint whose weight falls to 1/e at one grid point.
+
+Weights and contributions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a footprint point with offsets DX, DY and the kernel of its sample:
+
+* q = k11 DX² + 2 k12 DX DY + k22 DY², a signed value that fits 23 bits
+* i = 0 where q < 0, else min(q >> 12, 63)
+* w = WT[i], an 8-bit weight from the table below, which is round(255 exp(-i/8)) for each i
+
+.. code-block:: text
+
+   WT[0..15]  = 255 225 199 175 155 136 120 106  94  83  73  64  57  50  44  39
+   WT[16..31] =  35  30  27  24  21  18  16  14  13  11  10   9   8   7   6   5
+   WT[32..47] =   5   4   4   3   3   2   2   2   2   2   1   1   1   1   1   1
+   WT[48..63] =   1   1   0   0   0   0   0   0   0   0   0   0   0   0   0   0
+
+A mono sample of value v adds (w v) >> 5 to the Y sum and w to the mono weight. A color sample adds (w R) >> 5, (w G) >> 5 and (w B) >> 5 to the R, G and B sums and w to the color weight. Every footprint point inside the patch is added, also with w = 0.
+
+Kernel of a sample
+~~~~~~~~~~~~~~~~~~
+
+A base-frame sample uses the kernel of its own pixel. A sample of any other frame uses the kernel of the nearest base pixel (nx, ny), where nx = clamp(x + ((``align_x`` + 32) >>> 6)) for mono and nx = clamp(2 x + 1 + (``align_x`` >>> 6)) for color, and ny likewise. The base frame's alignment is the one in the header of its first segment (row 0); the alignment fields of its later segments are ignored. Every other segment uses its own header's alignment.
+
+Sum widths
+~~~~~~~~~~
+
+A mono sample adds to a grid point when the point lies in its footprint. Mono samples lie two grid points apart in each axis and a footprint spans four, so a grid point receives exactly four samples of each mono frame, and one sample of each color frame (four grid points apart). With eight frames of each kind a point therefore receives at most 32 mono and 8 color contributions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - largest contribution
+     - largest sum
+     - width
+   * - Y sum
+     - (255 x 65,535) >> 5 = 522,231
+     - 32 x 522,231 = 16,711,392
+     - 24 bits (16,777,215)
+   * - R, G, B sums
+     - 522,231
+     - 8 x 522,231 = 4,177,848
+     - 24 bits
+   * - mono weight
+     - 255
+     - 32 x 255 = 8,160
+     - 16 bits
+   * - color weight
+     - 255
+     - 8 x 255 = 2,040
+     - 16 bits
+
+A patch that repeats frames can exceed these sums, and the fields then wrap. The reference model wraps them the same way.
+
+Normalization and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a sum S and its weight W the output value is 0 where W = 0, and otherwise min(65,535, (S x floor(2^24 / W)) >> 19). Y uses the mono weight, and R, G and B the color weight.
+
+A finished patch leaves on ``m_axis`` as 2,048 beats in raster order, two horizontally adjacent points a beat. Beat n holds points (2 (n mod 32), n div 32) in bits 63:0 and (2 (n mod 32) + 1, n div 32) in bits 127:64. Each point is Y in bits 15:0, R in 31:16, G in 47:32 and B in 63:48 of its half. ``m_axis_tuser`` gives the partition on every beat of the patch and ``m_axis_tlast`` marks beat 2,047.
+
+Patches
+-------
+
+A patch of partition p is the sequence of segments for p from the end of its previous patch (or from reset) to the first accepted non-base segment whose ``last`` bit is set. It must start with the base frame, which must arrive whole and in row order before any other frame of the patch. The other frames may follow in any order, and segments of different partitions may interleave at segment granularity.
+
+The partition checks the order. It discards a segment, sets its order error and otherwise ignores the segment (its ``last`` bit too) when the segment is:
+
+* of frame 0, and its first row is not the number of base rows received so far in this patch;
+* of another frame, and the base frame of the patch is not yet complete.
+
+A base segment that ends in the middle of a row leaves that row incomplete, and the next base segment must start at that row again. The ``last`` bit of a base segment is ignored, so a patch always ends on a non-base segment and always holds a whole base frame. A frame sent twice adds twice.
+
+The top discards a segment whose ``part`` is 6 or 7 and one whose first beat lacks ``s_axis_tuser[0]``, up to and including its ``s_axis_tlast`` beat, and sets the matching error flag. It reads ``s_axis_tuser[0]`` only at the first beat of a segment.
+
+Partition phases
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - phase
+     - what the partition does
+   * - 0
+     - idle
+     - no patch in progress
+   * - 1
+     - accumulating
+     - a patch has started and its last segment has not been processed
+   * - 2
+     - waiting
+     - the patch is complete and the first output beat waits for the collector
+   * - 3
+     - reading out
+     - output beats are leaving and the banks are cleared behind them
+   * - 4
+     - clearing
+     - zeros are written to all banks after reset or BIST
+   * - 5
+     - BIST
+     - March C- runs on the 22 SRAMs
+
+After the last segment of a patch the partition finishes all of its samples, then reads the banks out, two points a cycle, and writes zero to each word after reading it. Its ingress keeps taking the next patch's beats into its buffer during waiting and readout, but the partition starts to process them only when the last bank word is cleared. A patch therefore holds all of its own samples and no others.
+
+Throughput and the upstream's rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``LANES`` = L a partition accumulates one sample every 16/L cycles: every two cycles at L = 8, which is 725 M samples/s a partition and 4.35 G samples/s for the engine on mono frames, or 90.6 M samples/s a lane. A color beat carries one sample, so color frames are bound by the input port at one sample a cycle for the engine.
+
+A partition's ingress buffers 20 beats, two one-row mono segments. The input stream serves one segment at a time and stalls while the segment's partition has no room, so full rate needs one-row segments sent round-robin over the partitions that are accumulating. A partition stops taking beats while it waits and reads out, for 2,048 cycles or more. The upstream must leave a partition out of its rotation from that partition's last segment until the patch has left on ``m_axis`` (the partition's phase returns to idle, or the patch's last output beat is seen), and serve the others meanwhile. It should stagger patch ends by at least 2,048 cycles, because the collector reads out one partition at a time.
+
+The base frame runs at the rate of its tensor pass, 76 cycles a row, instead of 72, and its last sample enters the lanes at most 3,200 cycles after its first data beat at L = 8 when the input never stalls.
+
+Partition microarchitecture
+---------------------------
+
+The partition is a pipeline: ingress, position and kernel lookup, sample issue, weight lanes, read-modify-write units with their banks, and readout.
+
+Ingress
+~~~~~~~
+
+A 20-beat buffer behind the dispatch link. Its parser tracks the segment, row and column of each beat and applies the order rules. Base rows go to the kernel store, the other frames' beats to the position unit.
+
+Kernel store and slot plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kernel store is six ``fakeram_256x64`` macros. Base row r lies in macro r mod 6 at address 36 (r div 6) + x. Its word holds the base pixel in bits 15:0, k11 in 31:16, k12 (sign-extended) in 47:32 and k22 in 63:48.
+
+During the base frame the store runs a fixed two-cycle slot plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - accesses
+   * - A
+     - one window read in each of the five macros of rows c - 2 to c + 2 (clamped) for the tensor row c, and one write of an incoming base pixel of row c + 3 to the sixth macro, with zero kernel fields
+   * - B
+     - the kernel write of one pixel of row c, and one replay read of row c - 1
+
+Five consecutive rows lie in five different macros, and the incoming row c + 3 in the sixth. Clamped rows share a macro and an address, so one read serves them. The tensor pass for row c reads columns 0 to 35 in 38 column steps of two cycles (steps 36 and 37 repeat column 35), so a row takes 76 cycles. It starts when rows up to min(c + 2, 35) are complete, the pass of row c - 1 has finished and the replay of row c - 2 has finished. Row r is written only while r is at most three rows ahead of the tensor row in progress, or of the next one to run. The replay of row c - 1 issues each base sample to the lanes one row behind the tensor pass, and the replay of row 35 follows the pass of row 35.
+
+After the base frame the store serves one kernel read for each sample of the other frames.
+
+Weight lanes
+~~~~~~~~~~~~
+
+Each sample is broadcast to all lanes as one record (base point bx, by, fractions fx, fy, k11, k12, k22, mono or color, and the values). Lane i owns banks i, i + L, i + 2L and so on, and handles one of them a cycle. For bank b (column c = b mod 4, row r = b div 4) the lane takes j = (c - bx) mod 4 and k = (r - by) mod 4, which give the point gx = bx + j, gy = by + k and the offsets DX and DY. It issues the bank's read as soon as the address is known and computes the weight and the contribution in the following stages.
+
+Read-modify-write unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has one read-modify-write unit on the macro's single port. For a contribution to address a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - action
+   * - e0
+     - the macro takes the read of a
+   * - e1
+     - the read data is registered
+   * - e1 to e2
+     - the forward mux selects the sum register when the previous contribution to this bank had address a and its write comes after e0, else the registered read data; the adder adds the contribution
+   * - e2
+     - the sum register takes the result
+   * - e3
+     - the macro takes the write of the sum register to a
+
+At L = 8 a bank receives at most one contribution every two cycles, so reads fall on even and writes on odd edges of its own sequence. The write of contribution n comes at e3, after the read of contribution n + 1 at e2, and before the read of contribution n + 2 at e4.
+
+No update is lost. Contribution n + 1 reads at e2 of contribution n. If it has the same address, the value in the macro lacks contribution n, and the forward mux takes the sum register, which holds it from e2 on. Contribution n + 2 reads at e4, after the write of n at e3, and the write of n + 1 comes at e5, so its read sees every earlier contribution. At L = 4 a bank receives at most one contribution every four cycles, every read follows the write before it and the forward mux is never selected. An assertion in the unit checks, at every read-data selection, that the forward mux is taken exactly when the previous contribution has the same address and has not yet been written.
+
+Readout and clearing
+~~~~~~~~~~~~~~~~~~~~
+
+Readout reads beat n's two points from their two banks, sends them on ``out_data`` (the even point in bits 127:0) and writes zero to both words in a later cycle. Each bank is read once every eight beats, so the clearing writes fit between the reads. ``out_last`` marks beat 2,047.
+
+Clearing after reset and after BIST writes zero to all 256 words of the 16 banks in parallel, in 256 cycles, while ``in_ready`` is low.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 689.655 ps (1.45 GHz)
+     - stream ports, dispatch, partitions, collection, normalizer, BIST
+   * - ``hclk``
+     - 2.0 ns
+     - AHB-Lite registers
+   * - ``tck``
+     - 20 ns
+     - TAP, and every root in the scan modes
+
+The three clocks are asynchronous to each other. ``core_clk`` and ``hclk`` each pass a root mux (``srf_clock_mux``) that selects ``tck`` while the TAP holds test mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - ``func``
+     - all three at their periods
+     - test mode 0, ``scan_en`` 0, BIST select 0
+   * - ``shift``
+     - ``tck`` at 20 ns at every root
+     - test mode 1, ``scan_en`` 1
+   * - ``capture``
+     - ``tck`` at 20 ns at every root
+     - test mode 1, ``scan_en`` 0
+   * - ``bist``
+     - all three at their periods
+     - BIST select 1
+
+Resets
+~~~~~~
+
+Each reset clears its own domain alone. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles
+     - all core registers; then 256 cycles of bank clearing, and the control word is sent again
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - all ``hclk`` registers; then the control word (now its reset value) is sent again
+   * - ``trst_n``
+     - 10 ns
+     - the TAP to Test-Logic-Reset, instruction IDCODE, test mode and BIST select 0
+
+``core_rst_n`` is synchronized on both edges by two ``core_clk`` flops (``srf_reset_sync``) and reaches the partitions through one more register stage each, so every core register enters and leaves reset on a timed ``core_clk`` edge. No ASAP7 scan flop has an asynchronous reset, so the core resets synchronously. In test mode the synchronizer is bypassed to the raw port. The minimum length covers the synchronizer, the partition stage and three ``hclk`` cycles, so that the ``hclk`` side sees every core reset.
+
+``hresetn`` is released by the bus on an ``hclk`` edge and serves the ``hclk`` registers directly as a synchronous reset, so an access in the first cycle after release is taken. It is synchronized only where it enters the core domain.
+
+``trst_n`` resets the TAP asynchronously. The TAP is not scanned, so its state, instruction, test-mode and BIST-select flops have an asynchronous reset and test mode is 0 even while ``tck`` stands still.
+
+Either reset clears the control handshake on both sides. After either release the ``hclk`` side sends the whole control word again, and ``s_axis_tready`` stays low until the core copy has arrived.
+
+A core reset in the middle of traffic loses the patches in progress. The banks are cleared before the first new sample, and the output stream starts again with a whole patch. An ``hclk`` reset leaves the core running, with ``CTRL.ENABLE`` back at 0 once the word arrives, so the input stops at the next beat and the patches already taken complete. A TAP reset during BIST ends no run in progress.
+
+Test
+----
+
+The SCAN instruction sets test mode, which sends ``tck`` to every root and bypasses the reset synchronizers. Shift and capture run at 50 MHz. Each partition has six chains and the top four, balanced within 3% at each level and ordered by placement. Top chain 6p + c is chain c of partition p, and chains 36 to 39 are the top's own. The TAP's registers are not scanned. A lockup latch closes each partition chain ahead of ``scan_out``, and one stands at every change of clock domain in the top's chains. Scan outputs are gated by test mode. Clock gates take ``scan_en`` as their test enable.
+
+The BIST instruction sets BIST select. Its rising edge starts one run of each partition's March C- controller, which tests the partition's 22 macros in parallel at the core clock: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0) over 256 words, with all-zero and all-one words, about 2,600 cycles. A partition starts its run once it is not reading out and is between segments. A patch in accumulation is abandoned, and the beats still buffered are processed afterwards under the order rules. The input stream stops at the next segment boundary while BIST select is 1. After the run the partition clears its banks and returns to idle. The STATUS instruction shifts out six done bits (bits 5:0) and six fail bits (11:6). BIST signals are registered beside each macro, so the BIST mux adds one mux level to the read-modify-write loop.
+
+Reset of the core during a run ends the run with done and fail at 0.
+
+Floorplan
+---------
+
+The partition outline is 3:2 at 56% starting utilization, counting cells and macros over the core. All ports lie on the south edge on M5. The sixteen banks stand in eight columns of two, flush with the north core edge, above a port strip. The columns face each other in pairs, mirrored on the left and unmirrored on the right, so that their pin edges share one logic channel. Two pairs lie west of the centre and two east, and each channel holds the read-modify-write units and the lanes of its four banks. The kernel store stands in the centre as a facing pair of three macros, with the structure-tensor unit between them and the position unit and sample issue below. The port strip holds the ingress, readout and BIST control. The partition routes on M1 to M6 and leaves every third M6 track to the top. Its power pins are M6 straps.
+
+The top places the partitions in two rows of three, the north row unmirrored and the south row mirrored about the x axis, so that all port edges face one east-west channel. Channels between partitions are at most 12 um wide. The stream input and dispatch lie in a west strip, collection, normalizer and stream output in an east strip, and the registers, TAP and BIST control in a south strip with the AHB-Lite, TAP, scan and clock pins. The top routes on M1 to M7, over the partitions on the reserved M6 tracks and on M7, and its links carry relay registers across the channel.
+
+Power
+-----
+
+The top's grid is an M8 and M9 mesh fed from bumps at a 50 um pitch, with M7 straps down to the partitions' M6 pins and the top's rails. The partition grid has M1 and M2 rails and M5 and M6 straps, with M5 straps over each macro joined to its M4 supply pins. Static IR drop must stay within 3% per rail at 1.25 times the higher of burst and scan-shift power. The drop is linear in the current, so at the workload's power the levels share 2.4%: 0.4% inside the partition and 2.0% at the top. Each SRAM counts as 4.0 mW (256x128) or 2.0 mW (256x64).
