@@ -220,10 +220,10 @@ Partition phases
      - no patch in progress
    * - 1
      - accumulating
-     - a patch has started and its last segment has not been processed
+     - a patch has started and its samples have not all left the lanes
    * - 2
      - waiting
-     - the patch is complete and the first output beat waits for the collector
+     - the readout has started and the first output beat waits for the collector
    * - 3
      - reading out
      - output beats are leaving and the banks are cleared behind them
@@ -272,7 +272,7 @@ During the base frame the store runs a fixed two-cycle slot plan:
    * - B
      - the kernel write of one pixel of row c, and one replay read of row c - 1
 
-Five consecutive rows lie in five different macros, and the incoming row c + 3 in the sixth. Clamped rows share a macro and an address, so one read serves them. The tensor pass for row c reads columns 0 to 35 in 38 column steps of two cycles (steps 36 and 37 repeat column 35), so a row takes 76 cycles. It starts when rows up to min(c + 2, 35) are complete, the pass of row c - 1 has finished and the replay of row c - 2 has finished. Row r is written only while r is at most three rows ahead of the tensor row in progress, or of the next one to run. The replay of row c - 1 issues each base sample to the lanes one row behind the tensor pass, and the replay of row 35 follows the pass of row 35.
+Five consecutive rows lie in five different macros, and the incoming row c + 3 in the sixth. Clamped rows share a macro and an address, so one read serves them. The tensor pass for row c reads columns 0 to 35 in 38 column steps of two cycles (steps 36 and 37 repeat column 35), so a row takes 76 cycles. It starts when rows up to min(c + 2, 35) are complete, the window reads of row c - 1 have finished and the replay of row c - 3 has finished. Kernel writes trail their window reads by seven column steps, so the replay of row c - 1 begins about five steps into the pass of row c, and the replay must trail the kernel writes by fewer than six rows so that the two never meet on one macro. Row r is written only while r is at most three rows ahead of the tensor row in progress, or of the next one to run. The replay of row c - 1 issues each base sample to the lanes one row behind the tensor pass, and the replay of row 35 follows the pass of row 35.
 
 After the base frame the store serves one kernel read for each sample of the other frames.
 
@@ -309,7 +309,7 @@ No update is lost. Contribution n + 1 reads at e2 of contribution n. If it has t
 Readout and clearing
 ~~~~~~~~~~~~~~~~~~~~
 
-Readout reads beat n's two points from their two banks, sends them on ``out_data`` (the even point in bits 127:0) and writes zero to both words in a later cycle. Each bank is read once every eight beats, so the clearing writes fit between the reads. ``out_last`` marks beat 2,047.
+Readout reads beat n's two points from their two banks, sends them on ``out_data`` (the even point in bits 127:0) and writes zero to both words three cycles after the read, through the read-modify-write pipeline with the operand deselected. Within a row a bank is read every second beat, so a beat is held back for one cycle when its bank was read exactly three cycles earlier, because that read's clearing write takes the port then. A patch of 2,048 beats leaves in about 2,053 cycles while ``out_ready`` stays high. ``out_last`` marks beat 2,047.
 
 Clearing after reset and after BIST writes zero to all 256 words of the 16 banks in parallel, in 256 cycles, while ``in_ready`` is low.
 
