@@ -1,0 +1,5 @@
+THREADS ?= 8
+
+SYNTH = gatesyn tools/synth.tcl
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+SIM = poppy sim --threads $(THREADS)
