@@ -1,0 +1,12 @@
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 600 [get_clocks tck]
+set_clock_uncertainty -hold 8 [get_clocks tck]
+
+source constraints/derates.sdc
+
+# the SCAN instruction holds test mode at 1 (QN at 0), which sends tck to both roots and bypasses the reset synchronizer
+set_case_analysis 0 [get_pins {u_tap.test_mode*/QN}]
+# the tester drops scan_en for the capture pulse
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/scad_srf/scan_ports.sdc

@@ -1,0 +1,13 @@
+source constraints/scad_srf/clocks.sdc
+source constraints/derates.sdc
+
+# test mode and BIST select are TAP flops with only a QN output, so QN at 1 holds each of them at 0
+set_case_analysis 1 [get_pins {u_tap.test_mode*/QN}]
+set_case_analysis 1 [get_pins {u_tap.bist_select*/QN}]
+# scan_en is held low outside the scan modes
+set_case_analysis 0 [get_ports scan_en]
+# scan_in is read only while scan_en is high, so it is held to keep the unselected scan paths out of this mode
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+source constraints/scad_srf/ports.sdc
+source constraints/scad_srf/crossings.sdc
