@@ -1,0 +1,184 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $build/synth.v
+link_design $::env(LEVEL)
+read_sdc constraints/$::env(LEVEL)/func.sdc
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# partition outline
+set block [ord::get_db_block]
+set part_master [[ord::get_db] findMaster srf_part]
+set dbu [[$block getTech] getDbUnitsPerMicron]
+set part_width [expr {double([$part_master getWidth]) / $dbu}]
+set part_height [expr {double([$part_master getHeight]) / $dbu}]
+set parts [lsort [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "srf_part"} { continue }
+  $inst getName
+}]]
+if {[llength $parts] != 6} {
+  error "expected six srf_part instances, found [llength $parts]"
+}
+
+# columns step on 0.432 um, the common multiple of the site (0.054) and the M5 pitch (0.048),
+# so the partition pins stay on the top's M5 tracks and the channels stay within 12 um
+set margin 1.08
+set west_strip 12.0
+set east_strip 48.0
+set south_strip 20.0
+set channel_limit 12.0
+set column_step [snap_down [expr {$part_width + $channel_limit}] 0.432]
+set column_x0 [snap_up [expr {$margin + $west_strip}] 0.432]
+
+# the north row stands in R0 and the south row in MX, port edges facing the spine. the origins put
+# the partition's M6 tracks (local 0.016 + 0.064 k) on the top's own, so its reserved tracks stay
+# usable: y = 0 (mod 0.064) in R0, y + height = 0.032 (mod 0.064) in MX
+set south_y [expr {[snap_up [expr {$margin + $south_strip + $part_height - 0.032}] 0.064] + 0.032 - $part_height}]
+set north_y [snap_down [expr {$south_y + $part_height + $channel_limit}] 0.064]
+set spine [expr {$north_y - $south_y - $part_height}]
+
+set core_ux [expr {$column_x0 + 2 * $column_step + $part_width + $east_strip}]
+set core_uy [expr {$north_y + $part_height}]
+set die_ux [snap_up [expr {$core_ux + $margin}] 0.054]
+set die_uy [snap_up [expr {$core_uy + $margin}] 0.27]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_ux $die_uy] \
+  -core_area [list $margin $margin [expr {$die_ux - $margin}] [expr {$die_uy - $margin}]]
+make_asap7_tracks M7
+
+puts [format "die %.3f x %.3f um, partition %.3f x %.3f um, column channel %.3f um, spine %.3f um" \
+  $die_ux $die_uy $part_width $part_height [expr {$column_step - $part_width}] $spine]
+
+# partitions
+foreach name $parts {
+  set index [string range $name end end]
+  set column [expr {$index % 3}]
+  set x [expr {$column_x0 + $column * $column_step}]
+  if {$index < 3} {
+    place_macro -macro_name $name -location [list $x $north_y] -orientation R0 -exact
+  } else {
+    place_macro -macro_name $name -location [list $x $south_y] -orientation MX -exact
+  }
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# scan flops, ahead of the regions because a swapped flop is a new instance
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# strips
+# the normalizer and output stream are held to the east strip, and the registers, TAP and BIST
+# control to the south strip, each with the logic that only their own registers reach. without
+# this the placer packs the normalizer into the spine beside the partition pins, 900 um long.
+# the links, the input stream and the collection mux stay free, because the placer keeps every
+# cell outside a group out of all regions.
+proc strip_region {name boxes patterns} {
+  set block [ord::get_db_block]
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  return $group
+}
+
+proc is_boundary {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|TAPCELL|srf_part)} [[$inst getMaster] getName]]
+}
+
+# walk the logic cones from each group's registers, forwards from outputs and backwards from
+# data inputs, and add every cell that no other group reaches
+proc grow_groups {groups} {
+  set reach [dict create]
+  foreach group $groups {
+    set name [$group getName]
+    set queue {}
+    foreach inst [$group getInsts] {
+      lappend queue $inst forward $inst backward
+    }
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue inst direction]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+        if {$direction eq "forward" && ![$iterm isOutputSignal]} { continue }
+        if {$direction eq "backward" && (![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI})} { continue }
+        foreach other [$net getITerms] {
+          set next [$other getInst]
+          if {[is_boundary $next] || [dict exists $seen $next]} { continue }
+          if {$direction eq "forward" && ![$other isInputSignal]} { continue }
+          if {$direction eq "backward" && ![$other isOutputSignal]} { continue }
+          dict set seen $next 1
+          dict lappend reach $next $name
+          lappend queue $next $direction
+        }
+      }
+    }
+  }
+  set by_name [dict create]
+  foreach group $groups {
+    dict set by_name [$group getName] $group
+  }
+  dict for {inst names} $reach {
+    if {[llength [lsort -unique $names]] == 1 && [$inst getGroup] eq "NULL"} {
+      [dict get $by_name [lindex $names 0]] addInst $inst
+    }
+  }
+  foreach group $groups {
+    puts "region [$group getName]: [llength [$group getInsts]] instances"
+  }
+}
+
+set halo 1.08
+set east_x [expr {$column_x0 + 2 * $column_step + $part_width + $halo}]
+set west_x [expr {$column_x0 - $halo}]
+set right [expr {$die_ux - $margin}]
+set top [expr {$die_uy - $margin}]
+
+set strips [list \
+  [strip_region east_strip [list [list $east_x $margin $right $top]] {u_normalizer.* u_stream_out.*}] \
+  [strip_region south_strip [list [list $west_x $margin $east_x [expr {$south_y - $halo}]]] \
+    {u_ahb_regs.* u_tap.* u_bist_ctrl.* u_core_reset_sync.* u_core_clock_mux.* u_hclk_mux.*}]]
+grow_groups $strips
+
+# rows and taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+# pins
+set spine_y [expr {$south_y + $part_height + $spine / 2}]
+set middle_x [expr {$die_ux / 2}]
+set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \
+  -region left:[expr {$spine_y - 20}]-[expr {$spine_y + 20}]
+set_io_pin_constraint -pin_names [get_ports {m_axis_*}] \
+  -region right:[expr {$spine_y - 30}]-[expr {$spine_y + 30}]
+set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n hclk hresetn tck trst_n}] \
+  -region bottom:[expr {$middle_x - 15}]-[expr {$middle_x + 15}]
+set_io_pin_constraint -pin_names [get_ports {ahb_* tms tdi tdo tdo_en scan_*}] \
+  -region bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
+
+# power grid
+source [file join [file dirname [info script]] power_grid.tcl]
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def
