@@ -34,14 +34,13 @@ module scad_srf (
   output logic [39:0]  scan_out
 );
 
-  localparam int BUFFER_ENTRIES = 25;
+  localparam int BUFFER_ENTRIES = 26;
 
   logic              test_mode;
   logic              bist_select;
   logic              core_root;
   logic              hclk_root;
   logic              core_rst_sync_n;
-  logic              top_rst_n;
   logic [5:0]        part_rst_n;
 
   logic [5:0][63:0]  part_in_data;
@@ -107,8 +106,8 @@ module scad_srf (
     .rst_out_n (core_rst_sync_n)
   );
 
+  // every partition and every top unit registers its own copy of the reset
   always_ff @(posedge core_root) begin
-    top_rst_n <= core_rst_sync_n;
     part_rst_n <= {6{core_rst_sync_n}};
   end
 
@@ -270,7 +269,7 @@ module scad_srf (
   // input stream
   srf_stream_in u_stream_in (
     .clk           (core_root),
-    .rst_n         (top_rst_n),
+    .rst_n         (core_rst_sync_n),
     .enable        (enable),
     .bist_select   (bist_select_core),
     .s_axis_tdata  (s_axis_tdata),
@@ -289,7 +288,7 @@ module scad_srf (
 
   srf_dispatch u_dispatch (
     .clk         (core_root),
-    .rst_n       (top_rst_n),
+    .rst_n       (core_rst_sync_n),
     .link_data   (link_data),
     .link_header (link_header),
     .link_last   (link_last),
@@ -304,10 +303,10 @@ module scad_srf (
 
   // output stream
   srf_collect #(
-    .DEPTH (BUFFER_ENTRIES + 1)
+    .DEPTH (BUFFER_ENTRIES)
   ) u_collect (
     .clk        (core_root),
-    .rst_n      (top_rst_n),
+    .rst_n      (core_rst_sync_n),
     .part_data  (part_out_data),
     .part_last  (part_out_last),
     .part_valid (part_out_valid),
@@ -321,7 +320,7 @@ module scad_srf (
 
   srf_normalizer u_normalizer (
     .clk       (core_root),
-    .rst_n     (top_rst_n),
+    .rst_n     (core_rst_sync_n),
     .in_valid  (beat_valid),
     .in_last   (beat_last),
     .in_part   (beat_part),
@@ -336,7 +335,7 @@ module scad_srf (
     .ENTRIES (BUFFER_ENTRIES)
   ) u_stream_out (
     .clk           (core_root),
-    .rst_n         (top_rst_n),
+    .rst_n         (core_rst_sync_n),
     .in_valid      (point_valid),
     .in_last       (point_last),
     .in_part       (point_part),
@@ -365,7 +364,7 @@ module scad_srf (
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .core_clk      (core_root),
-    .core_rst_n    (top_rst_n),
+    .core_rst_n    (core_rst_sync_n),
     .phase         (phase),
     .order_error   (order_error),
     .part_error    (stream_part_error),
@@ -390,7 +389,7 @@ module scad_srf (
 
   srf_bist_ctrl u_bist_ctrl (
     .core_clk    (core_root),
-    .rst_n       (top_rst_n),
+    .rst_n       (core_rst_sync_n),
     .tck         (tck),
     .bist_select (bist_select),
     .bist_done   (bist_done),

@@ -52,6 +52,7 @@ module srf_ahb_regs (
   logic        dirty;
   logic        clean_flight;
 
+  logic        core_reset_n;
   logic        hresetn_core;
   logic        link_reset_core;
   logic        request_core;
@@ -171,7 +172,11 @@ module srf_ahb_regs (
     .q   ({hresetn_core, request_core})
   );
 
-  assign link_reset_core = ~core_rst_n | ~hresetn_core;
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
+  assign link_reset_core = ~core_reset_n | ~hresetn_core;
   assign events = {header_error, part_error, order_error};
 
   always_ff @(posedge core_clk) begin
@@ -211,7 +216,7 @@ module srf_ahb_regs (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       sample_count <= 3'd0;
       patches <= '0;
       samples <= '0;

@@ -10,6 +10,7 @@ module srf_bist_ctrl (
   output logic [11:0] bist_status
 );
 
+  logic reset_n;
   logic select_seen;
   logic [5:0] done_seen;
   logic [5:0] done_status;
@@ -23,10 +24,14 @@ module srf_bist_ctrl (
     .q   (select_core)
   );
 
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   // start on the rising edge
   // select_seen resets to 1 so that a core reset under a held BIST instruction starts no run
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       select_seen <= 1'b1;
       bist_start <= 1'b0;
     end else begin

@@ -14,95 +14,135 @@ module srf_collect #(
   input  logic              beat_done
 );
 
+  // data of the three columns take 3, 2 and 1 stages, for output pins about 650, 330 and 10 um
+  // from the east strip. grants are padded to one round trip for all partitions, and the waiting
+  // flags to one delay, because the round robin must see patches that end together in one cycle.
+  localparam int ROUND_TRIP = 4;
+  localparam int WAIT_STAGES = 3;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [5:0]        grant_stage1;
-  logic [5:0]        grant_stage2;
-  logic [5:0]        closed;
-  logic [5:0]        waiting_stage1;
-  logic [5:0]        waiting_stage2;
-  logic [5:0]        beat_stage1_valid;
-  logic [5:0]        beat_stage1_last;
-  logic [5:0][255:0] beat_stage1_data;
-  logic [5:0]        beat_stage2_valid;
-  logic [5:0]        beat_stage2_last;
-  logic [5:0][255:0] beat_stage2_data;
-  logic [3:0]        echo;
-  logic [COUNT_BITS-1:0] in_flight;
-  logic              active;
-  logic              rest;
-  logic [2:0]        current;
-  logic [2:0]        last_served;
-  logic [2:0]        choice;
-  logic              issue;
-  logic              arrived;
-  logic              wasted;
-  logic              patch_end;
-  logic [255:0]      arrived_data;
+  function automatic int data_stages(input int part);
+    return 3 - part % 3;
+  endfunction
 
-  // links
-  // a partition end stops taking grants after its last beat, so a patch never runs into the next one
-  assign part_ready = grant_stage2 & ~closed;
+  logic                  reset_n;
+  logic [5:0]            arrived_valid;
+  logic [5:0]            arrived_last;
+  logic [5:0][255:0]     arrived_data;
+  logic [5:0]            waiting;
+  logic [5:0]            grant;
+  logic [5:0]            serving;
+  logic [3:0][5:0]       select;
+  logic [255:0]          selected;
+  logic [ROUND_TRIP+1:0] echo;
+  logic [COUNT_BITS-1:0] in_flight;
+  logic                  active;
+  logic                  rest;
+  logic                  patch_end;
+  logic [2:0]            current;
+  logic [2:0]            last_served;
+  logic [2:0]            choice;
+  logic                  issue;
+  logic                  wasted;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      grant_stage1 <= '0;
-      grant_stage2 <= '0;
-      closed <= '0;
-      waiting_stage1 <= '0;
-      waiting_stage2 <= '0;
-      beat_stage1_valid <= '0;
-      beat_stage2_valid <= '0;
-    end else begin
-      for (int part = 0; part < 6; part++) begin
-        grant_stage1[part] <= issue && current == 3'(part);
+    reset_n <= rst_n;
+  end
+
+  // partition links
+  for (genvar part = 0; part < 6; part++) begin : g_link
+    localparam int DATA_STAGES = data_stages(part);
+    localparam int GRANT_STAGES = ROUND_TRIP - DATA_STAGES;
+
+    logic                    link_reset_n;
+    logic [GRANT_STAGES-1:0] grant_delay;
+    logic [GRANT_STAGES-1:0] serving_delay;
+    logic                    closed;
+    logic [DATA_STAGES-1:0]  valid_delay;
+    logic [WAIT_STAGES-1:0]  waiting_delay;
+    logic [DATA_STAGES-1:0]  last_delay;
+    logic [255:0]            data_delay [DATA_STAGES];
+
+    always_ff @(posedge clk) begin
+      link_reset_n <= rst_n;
+    end
+
+    // a partition end takes no grant after its last beat until the collector has moved on, so that
+    // a grant still in flight never takes the first beat of the next patch
+    assign part_ready[part] = grant_delay[GRANT_STAGES-1] & ~closed;
+
+    always_ff @(posedge clk) begin
+      if (!link_reset_n) begin
+        grant_delay <= '0;
+        serving_delay <= '0;
+        closed <= 1'b0;
+        valid_delay <= '0;
+        waiting_delay <= '0;
+      end else begin
+        grant_delay <= GRANT_STAGES'({grant_delay, grant[part]});
+        serving_delay <= GRANT_STAGES'({serving_delay, serving[part]});
+        closed <= serving_delay[GRANT_STAGES-1] & (closed | (part_valid[part] & part_ready[part] & part_last[part]));
+        valid_delay <= DATA_STAGES'({valid_delay, part_valid[part] & part_ready[part]});
+        waiting_delay <= {waiting_delay[WAIT_STAGES-2:0], part_valid[part]};
       end
-      grant_stage2 <= grant_stage1;
-      closed <= grant_stage2 & (closed | (part_valid & part_ready & part_last));
-      waiting_stage1 <= part_valid;
-      waiting_stage2 <= waiting_stage1;
-      beat_stage1_valid <= part_valid & part_ready;
-      beat_stage2_valid <= beat_stage1_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      last_delay <= DATA_STAGES'({last_delay, part_last[part]});
+      data_delay[0] <= part_data[part];
+      for (int stage = 1; stage < DATA_STAGES; stage++) begin
+        data_delay[stage] <= data_delay[stage-1];
+      end
+    end
+
+    assign arrived_valid[part] = valid_delay[DATA_STAGES-1];
+    assign arrived_last[part] = last_delay[DATA_STAGES-1];
+    assign arrived_data[part] = data_delay[DATA_STAGES-1];
+    assign waiting[part] = waiting_delay[WAIT_STAGES-1];
+  end
+
+  // selection
+  // the select follows current, which changes only after the last beat of a patch has been taken
+  // here, and holds one copy for each quarter of the word to keep its fan-out local
+  always_ff @(posedge clk) begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int part = 0; part < 6; part++) begin
+        select[quarter][part] <= current == 3'(part);
+      end
     end
   end
-
-  always_ff @(posedge clk) begin
-    beat_stage1_last <= part_last;
-    beat_stage1_data <= part_data;
-    beat_stage2_last <= beat_stage1_last;
-    beat_stage2_data <= beat_stage1_data;
-  end
-
-  // arrival
-  assign arrived = |beat_stage2_valid;
-  assign patch_end = |(beat_stage2_valid & beat_stage2_last);
 
   always_comb begin
-    arrived_data = '0;
-    for (int part = 0; part < 6; part++) begin
-      arrived_data = arrived_data | (beat_stage2_data[part] & {256{beat_stage2_valid[part]}});
+    selected = '0;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int part = 0; part < 6; part++) begin
+        selected[64*quarter +: 64] = selected[64*quarter +: 64]
+                                   | (arrived_data[part][64*quarter +: 64] & {64{select[quarter][part]}});
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= arrived;
+      beat_valid <= |arrived_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    beat_last <= patch_end;
+    beat_last <= |(arrived_valid & arrived_last);
     beat_part <= current;
-    beat_data <= arrived_data;
+    beat_data <= selected;
   end
+
+  assign patch_end = beat_valid & beat_last;
 
   // round robin
   always_comb begin
     choice = last_served;
     for (int step = 6; step >= 1; step--) begin
-      if (waiting_stage2[(32'(last_served) + step) % 6]) begin
+      if (waiting[(32'(last_served) + step) % 6]) begin
         choice = 3'((32'(last_served) + step) % 6);
       end
     end
@@ -110,7 +150,7 @@ module srf_collect #(
 
   // the rest cycle lets the waiting flags of the served partition catch up before the next choice
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       active <= 1'b0;
       rest <= 1'b0;
       current <= 3'd0;
@@ -123,7 +163,7 @@ module srf_collect #(
       end
     end else begin
       rest <= 1'b0;
-      if (!rest && |waiting_stage2) begin
+      if (!rest && |waiting) begin
         active <= 1'b1;
         current <= choice;
       end
@@ -133,14 +173,20 @@ module srf_collect #(
   // credits
   // a grant reserves a place in the output buffer and gives it back when the partition had no beat for it
   assign issue = active & (in_flight < COUNT_BITS'(DEPTH));
-  assign wasted = echo[3] & ~arrived;
+  assign wasted = echo[ROUND_TRIP+1] & ~beat_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
+      grant <= '0;
+      serving <= '0;
       echo <= '0;
       in_flight <= '0;
     end else begin
-      echo <= {echo[2:0], issue};
+      for (int part = 0; part < 6; part++) begin
+        grant[part] <= issue && current == 3'(part);
+        serving[part] <= active && current == 3'(part);
+      end
+      echo <= {echo[ROUND_TRIP:0], issue};
       in_flight <= in_flight + COUNT_BITS'(issue) - COUNT_BITS'(wasted) - COUNT_BITS'(beat_done);
     end
   end

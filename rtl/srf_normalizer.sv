@@ -18,10 +18,15 @@ module srf_normalizer (
   logic [LATENCY-1:0] last_delay;
   logic [2:0]         part_delay [LATENCY];
   logic [191:0]       sum_delay [DIVIDE_STAGES];
+  logic               reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // control
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       valid_delay <= '0;
     end else begin
       valid_delay <= {valid_delay[LATENCY-2:0], in_valid};
@@ -49,17 +54,21 @@ module srf_normalizer (
   end
 
   for (genvar point = 0; point < 2; point++) begin : g_point
-    logic [24:0] mono_reciprocal;
-    logic [24:0] color_reciprocal;
-    logic [95:0] sums;
+    logic [0:0][24:0] mono_reciprocal;
+    logic [2:0][24:0] color_reciprocal;
+    logic [95:0]      sums;
 
-    srf_reciprocal u_mono (
+    srf_reciprocal #(
+      .COPIES (1)
+    ) u_mono (
       .clk        (clk),
       .weight     (in_data[128*point+16 +: 16]),
       .reciprocal (mono_reciprocal)
     );
 
-    srf_reciprocal u_color (
+    srf_reciprocal #(
+      .COPIES (3)
+    ) u_color (
       .clk        (clk),
       .weight     (in_data[128*point +: 16]),
       .reciprocal (color_reciprocal)
@@ -72,7 +81,7 @@ module srf_normalizer (
       srf_scale u_scale (
         .clk        (clk),
         .sum        (sums[95-24*channel -: 24]),
-        .reciprocal (channel == 0 ? mono_reciprocal : color_reciprocal),
+        .reciprocal (channel == 0 ? mono_reciprocal[0] : color_reciprocal[channel == 0 ? 0 : channel - 1]),
         .value      (out_data[64*point+16*channel +: 16])
       );
     end

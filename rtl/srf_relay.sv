@@ -14,13 +14,19 @@ module srf_relay #(
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             main_free;
+  logic             reset_n;
+
+  // each relay takes its own copy of the reset, so that no reset net spans the link
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   assign in_ready = ~spare_valid;
   assign main_free = ~out_valid | out_ready;
 
   // control
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       out_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else if (main_free) begin

@@ -17,15 +17,16 @@ module srf_stream_in (
   output logic        header_error
 );
 
-  logic        open;
+  logic        reset_n;
+  logic        take;
   logic        port_inside;
   logic        port_inside_next;
-  logic        take;
-  logic        spare_valid;
-  logic [65:0] spare_beat;
+  logic [65:0] entry [2];
+  logic        write_pointer;
+  logic        read_pointer;
+  logic [1:0]  count;
   logic        head_valid;
   logic [65:0] head_beat;
-  logic        head_free;
   logic        head_user;
   logic        at_start;
   logic        discarding;
@@ -35,44 +36,50 @@ module srf_stream_in (
   logic [5:0]  route_select;
   logic        pop;
 
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // port
-  assign s_axis_tready = open & ~spare_valid;
+  // ready is a register that counts on a beat in every cycle, so it never waits for tvalid
   assign take = s_axis_tvalid & s_axis_tready;
   assign port_inside_next = take ? ~s_axis_tlast : port_inside;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      open <= 1'b0;
+    if (!reset_n) begin
+      s_axis_tready <= 1'b0;
       port_inside <= 1'b0;
     end else begin
-      open <= enable & ~(bist_select & ~port_inside_next);
+      s_axis_tready <= enable & ~(bist_select & ~port_inside_next) & (count == 2'd0 || (count == 2'd1 && pop));
       port_inside <= port_inside_next;
     end
   end
 
-  // skid buffer
-  assign head_free = ~head_valid | pop;
-
+  // beat buffer
+  // the free entry is written in every ready cycle and kept only when the beat is taken
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (head_free) begin
-      head_valid <= spare_valid | take;
-      spare_valid <= 1'b0;
-    end else if (take) begin
-      spare_valid <= 1'b1;
+    if (s_axis_tready && !write_pointer) begin
+      entry[0] <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+    end
+    if (s_axis_tready && write_pointer) begin
+      entry[1] <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_free) begin
-      head_beat <= spare_valid ? spare_beat : {s_axis_tuser, s_axis_tlast, s_axis_tdata};
-    end
-    if (!spare_valid) begin
-      spare_beat <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+    if (!reset_n) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
+    end else begin
+      write_pointer <= write_pointer ^ take;
+      read_pointer <= read_pointer ^ pop;
+      count <= count + 2'(take) - 2'(pop);
     end
   end
+
+  assign head_valid = count != 2'd0;
+  assign head_beat = entry[read_pointer];
 
   // segment routing
   assign head_user = head_beat[65];
@@ -92,7 +99,7 @@ module srf_stream_in (
   assign pop = head_valid & (discard_now | |(link_ready & route_select));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       at_start <= 1'b1;
       discarding <= 1'b0;
       route <= 3'd0;

@@ -24,6 +24,11 @@ module srf_stream_out #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
   logic                    load;
+  logic                    reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   assign load = count != '0 && (!m_axis_tvalid || m_axis_tready);
 
@@ -35,7 +40,7 @@ module srf_stream_out #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
@@ -52,14 +57,14 @@ module srf_stream_out #(
 
   // the collector grants only what the buffer can hold
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_n) begin
       assert (!(in_valid && !load && count == COUNT_BITS'(ENTRIES)));
     end
   end
 
   // output register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 3'd0;
@@ -77,12 +82,13 @@ module srf_stream_out #(
     end
   end
 
+  // a place is given back to the collector as soon as its beat moves to the output register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_done <= 1'b0;
       patch_done <= 1'b0;
     end else begin
-      beat_done <= m_axis_tvalid & m_axis_tready;
+      beat_done <= load;
       patch_done <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
     end
   end
