@@ -393,6 +393,29 @@ The BIST instruction sets BIST select. Its rising edge starts one run of each pa
 
 Reset of the core during a run ends the run with done and fail at 0.
 
+Partition port budgets
+----------------------
+
+Every core-clock port of ``srf_part`` meets a register of the top beside the partition: a relay stage of the dispatch or readout link, the partition's reset stage, or a status or BIST register. The partition is hardened against port delays that stand for the top's side of these paths, counted from the mean clock arrival at the partition's registers in ``func`` and ``bist``.
+
+.. list-table:: Top side of a partition port at SS
+   :header-rows: 1
+
+   * - item
+     - time
+   * - clock-to-output of the relay register with a buffer load
+     - 70 ps
+   * - buffer and wire across a channel of at most 12 um
+     - 25 ps
+   * - arrival of the port registers against their mean
+     - 30 ps
+   * - 5% derate on the above
+     - 5 ps
+   * - total
+     - 130 ps
+
+An output of the partition meets the relay register's setup time (about 30 ps) in place of the clock-to-output, so the same total covers it. Every core-clock port (``rst_n``, ``in_*``, ``out_*``, ``status_*``, ``bist_*``) therefore has an input or output delay of 30% of the period, 206.9 ps, with a minimum of 0. This leaves the top 77 ps above its estimate and the partition 689.655 - 206.9 - 20.7 = 462 ps for its own side of each path. In ``shift`` and ``capture`` every port is timed against ``tck`` with 8 ns outside, as at the top.
+
 Floorplan
 ---------
 

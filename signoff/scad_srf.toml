@@ -1,0 +1,98 @@
+include = "signoff/scad_srf.limits.toml"
+design = "designs/scad_srf.json"
+
+[files]
+synth = "build/scad_srf/synth.v"
+def = "build/scad_srf/6_final.def"
+gds = "build/scad_srf/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scad_srf/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scad_srf/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/scad_srf/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/scad_srf/bist.sdc"]
+
+[[macro]]
+name = "srf_part"
+lef = "build/srf_part/views/srf_part.lef"
+gds = "build/srf_part/6_final.gds"
+lib = { slow = "build/srf_part/views/srf_part_ss.lib", typical = "build/srf_part/views/srf_part_tt.lib", fast = "build/srf_part/views/srf_part_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are put in after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "outside pin into the two-flop reset synchronizer, which asserts and releases on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizer, and the tester drives core_rst_n against tck"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 clears the TAP asynchronously; the release is bounded by set_max_delay and the TAP leaves Test-Logic-Reset only on tms"
+
+# hclk and core_clk handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn", "u_ahb_regs.request$*"]
+reason = "bus reset and toggle request into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.core_link_up$*", "u_ahb_regs.acknowledge$*"]
+reason = "core reset state and toggle acknowledge into the hclk side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.sent_enable$*"]
+reason = "control word, held until the synchronized request is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.phase_snapshot$*", "u_ahb_regs.patches_snapshot$*", "u_ahb_regs.samples_snapshot$*", "u_ahb_regs.error_snapshot$*"]
+reason = "status words, held from the acknowledge until the next synchronized request"
+
+# tck and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_select$*"]
+reason = "BIST select into the core, where its rising edge starts the runs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.done_status$*", "u_bist_ctrl.fail_status$*"]
+reason = "BIST done and fail into the TAP's STATUS register; done rises a cycle after fail"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode$*"]
+reason = "set by the SCAN instruction, which changes only while the tester holds the functional clocks"
