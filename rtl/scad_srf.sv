@@ -42,6 +42,11 @@ module scad_srf (
   logic              hclk_root;
   logic              core_rst_sync_n;
   logic [5:0]        part_rst_n;
+  logic              stream_in_rst_n;
+  logic              dispatch_rst_n;
+  logic              collect_rst_n;
+  logic              normalizer_rst_n;
+  logic              stream_out_rst_n;
 
   logic [5:0][63:0]  part_in_data;
   logic [5:0]        part_in_header;
@@ -106,9 +111,16 @@ module scad_srf (
     .rst_out_n (core_rst_sync_n)
   );
 
-  // every partition and every top unit registers its own copy of the reset
+  // every partition and every top unit registers its own copy of the reset. the stream, link and
+  // normalizer units take one more stage in between, because one cycle does not reach across the
+  // die from the synchronizer.
   always_ff @(posedge core_root) begin
     part_rst_n <= {6{core_rst_sync_n}};
+    stream_in_rst_n <= core_rst_sync_n;
+    dispatch_rst_n <= core_rst_sync_n;
+    collect_rst_n <= core_rst_sync_n;
+    normalizer_rst_n <= core_rst_sync_n;
+    stream_out_rst_n <= core_rst_sync_n;
   end
 
   // partitions
@@ -269,7 +281,7 @@ module scad_srf (
   // input stream
   srf_stream_in u_stream_in (
     .clk           (core_root),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (stream_in_rst_n),
     .enable        (enable),
     .bist_select   (bist_select_core),
     .s_axis_tdata  (s_axis_tdata),
@@ -288,7 +300,7 @@ module scad_srf (
 
   srf_dispatch u_dispatch (
     .clk         (core_root),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (dispatch_rst_n),
     .link_data   (link_data),
     .link_header (link_header),
     .link_last   (link_last),
@@ -306,7 +318,7 @@ module scad_srf (
     .DEPTH (BUFFER_ENTRIES)
   ) u_collect (
     .clk        (core_root),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (collect_rst_n),
     .part_data  (part_out_data),
     .part_last  (part_out_last),
     .part_valid (part_out_valid),
@@ -320,7 +332,7 @@ module scad_srf (
 
   srf_normalizer u_normalizer (
     .clk       (core_root),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (normalizer_rst_n),
     .in_valid  (beat_valid),
     .in_last   (beat_last),
     .in_part   (beat_part),
@@ -335,7 +347,7 @@ module scad_srf (
     .ENTRIES (BUFFER_ENTRIES)
   ) u_stream_out (
     .clk           (core_root),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (stream_out_rst_n),
     .in_valid      (point_valid),
     .in_last       (point_last),
     .in_part       (point_part),

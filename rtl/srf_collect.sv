@@ -55,9 +55,11 @@ module srf_collect #(
     localparam int GRANT_STAGES = ROUND_TRIP - DATA_STAGES;
 
     logic                    link_reset_n;
-    logic [GRANT_STAGES-1:0] grant_delay;
+    logic                    grant_early;
     logic [GRANT_STAGES-1:0] serving_delay;
     logic                    closed;
+    logic                    closed_next;
+    logic                    ready;
     logic [DATA_STAGES-1:0]  valid_delay;
     logic [WAIT_STAGES-1:0]  waiting_delay;
     logic [DATA_STAGES-1:0]  last_delay;
@@ -67,22 +69,40 @@ module srf_collect #(
       link_reset_n <= rst_n;
     end
 
+    // the grant's last stage is merged into the ready register, which drives the partition pin alone
+    if (GRANT_STAGES == 1) begin : g_grant_direct
+      assign grant_early = grant[part];
+    end else begin : g_grant_delay
+      logic [GRANT_STAGES-2:0] grant_delay;
+
+      always_ff @(posedge clk) begin
+        if (!link_reset_n) begin
+          grant_delay <= '0;
+        end else begin
+          grant_delay <= (GRANT_STAGES-1)'({grant_delay, grant[part]});
+        end
+      end
+
+      assign grant_early = grant_delay[GRANT_STAGES-2];
+    end
+
     // a partition end takes no grant after its last beat until the collector has moved on, so that
     // a grant still in flight never takes the first beat of the next patch
-    assign part_ready[part] = grant_delay[GRANT_STAGES-1] & ~closed;
+    assign closed_next = serving_delay[GRANT_STAGES-1] & (closed | (part_valid[part] & ready & part_last[part]));
+    assign part_ready[part] = ready;
 
     always_ff @(posedge clk) begin
       if (!link_reset_n) begin
-        grant_delay <= '0;
+        ready <= 1'b0;
         serving_delay <= '0;
         closed <= 1'b0;
         valid_delay <= '0;
         waiting_delay <= '0;
       end else begin
-        grant_delay <= GRANT_STAGES'({grant_delay, grant[part]});
+        ready <= grant_early & ~closed_next;
         serving_delay <= GRANT_STAGES'({serving_delay, serving[part]});
-        closed <= serving_delay[GRANT_STAGES-1] & (closed | (part_valid[part] & part_ready[part] & part_last[part]));
-        valid_delay <= DATA_STAGES'({valid_delay, part_valid[part] & part_ready[part]});
+        closed <= closed_next;
+        valid_delay <= DATA_STAGES'({valid_delay, part_valid[part] & ready});
         waiting_delay <= {waiting_delay[WAIT_STAGES-2:0], part_valid[part]};
       end
     end

@@ -72,11 +72,11 @@ foreach name $parts {
 source [file join [file dirname [info script]] scan_swap.tcl]
 
 # strips
-# the normalizer and output stream are held to the east strip, and the registers, TAP and BIST
-# control to the south strip, each with the logic that only their own registers reach. without
-# this the placer packs the normalizer into the spine beside the partition pins, 900 um long.
-# the links, the input stream and the collection mux stay free, because the placer keeps every
-# cell outside a group out of all regions.
+# the input stream is held to the west strip, the collector's output register with the normalizer
+# and output stream to the east strip, and the registers, TAP and BIST control to the south strip,
+# each with the logic that only their own registers reach. without this the placer packs the
+# normalizer into the spine beside the partition pins, 900 um long. the links stay free, because
+# the placer keeps every cell outside a group out of all regions.
 proc strip_region {name boxes patterns} {
   set block [ord::get_db_block]
   set dbu [[$block getTech] getDbUnitsPerMicron]
@@ -150,11 +150,28 @@ set east_x [expr {$column_x0 + 2 * $column_step + $part_width + $halo}]
 set west_x [expr {$column_x0 - $halo}]
 set right [expr {$die_ux - $margin}]
 set top [expr {$die_uy - $margin}]
+set spine_y [expr {$south_y + $part_height + $spine / 2}]
 
+# the collector's output register takes the west side of the east strip beside the spine, so that
+# the links arrive along the spine and the normalizer fans out from the middle of its strip
+set collect_low [expr {$spine_y - 50}]
+set collect_high [expr {$spine_y + 50}]
+set collect_x [expr {$east_x + 16}]
+
+# the BIST done and fail registers stay free, so that each stands beside its partition, and so does
+# the reset synchronizer, which then finds the middle of its loads
 set strips [list \
-  [strip_region east_strip [list [list $east_x $margin $right $top]] {u_normalizer.* u_stream_out.*}] \
+  [strip_region west_strip [list [list $margin $margin $west_x $top]] {u_stream_in.*}] \
+  [strip_region collect_strip [list [list $east_x $collect_low $collect_x $collect_high]] \
+    {u_collect.beat_* u_collect.select*}] \
+  [strip_region east_strip [list \
+    [list $east_x $margin $right $collect_low] \
+    [list $collect_x $collect_low $right $collect_high] \
+    [list $east_x $collect_high $right $top]] \
+    {u_normalizer.* u_stream_out.*}] \
   [strip_region south_strip [list [list $west_x $margin $east_x [expr {$south_y - $halo}]]] \
-    {u_ahb_regs.* u_tap.* u_bist_ctrl.* u_core_reset_sync.* u_core_clock_mux.* u_hclk_mux.*}]]
+    {u_ahb_regs.* u_tap.* u_bist_ctrl.u_* u_bist_ctrl.reset_n* u_bist_ctrl.select_seen* u_bist_ctrl.bist_start*
+     u_core_clock_mux.* u_hclk_mux.*}]]
 grow_groups $strips
 
 # rows and taps
@@ -164,8 +181,93 @@ tapcell -distance 25 \
   -halo_width_x $halo \
   -halo_width_y $halo
 
+# port registers
+# every register that meets a partition pin, straight or through one inverter or buffer, is fixed
+# beside that pin in the spine for global placement, which otherwise pulls it towards the rest of
+# its logic and leaves the long wire on the partition's side of the budget
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(INV|BUF)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_registers {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set registers {}
+  if {[$iterm isInputSignal]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[is_repeater $inst]} {
+      set driver [net_driver [[$inst findITerm A] getNet]]
+      if {$driver eq "NULL"} {
+        return {}
+      }
+      set inst [$driver getInst]
+    }
+    if {[is_register $inst]} {
+      lappend registers $inst
+    }
+    return $registers
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} { continue }
+    set inst [$load getInst]
+    if {[is_repeater $inst]} {
+      foreach next [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$next isInputSignal] && [[$next getMTerm] getName] eq "D" && [is_register [$next getInst]]} {
+          lappend registers [$next getInst]
+        }
+      }
+    } elseif {[[$load getMTerm] getName] eq "D" && [is_register $inst]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+set spots [dict create]
+set owners [dict create]
+foreach name $parts {
+  set part [$block findInst $name]
+  set north [expr {[string range $name end end] < 3}]
+  foreach iterm [$part getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [regexp {^(core_clk|scan_|test_mode|status_)} [[$iterm getMTerm] getName]]} { continue }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$north ? [$box yMin] - round(3.0 * $dbu) : [$box yMax] + round(1.5 * $dbu)}]
+    foreach register [pin_registers $iterm] {
+      dict lappend owners $register $name
+      dict set spots $register [list $x $y]
+    }
+  }
+}
+set fixed 0
+dict for {register spot} $spots {
+  if {[llength [lsort -unique [dict get $owners $register]]] > 1 || [$register getGroup] ne "NULL"} { continue }
+  $register setLocation {*}$spot
+  $register setPlacementStatus FIRM
+  incr fixed
+}
+puts "port registers: $fixed fixed beside partition pins"
+
 # pins
-set spine_y [expr {$south_y + $part_height + $spine / 2}]
 set middle_x [expr {$die_ux / 2}]
 set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \
   -region left:[expr {$spine_y - 20}]-[expr {$spine_y + 20}]

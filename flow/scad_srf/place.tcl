@@ -18,9 +18,17 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# electrical repair
+# the port registers were fixed beside the partition pins for global placement alone
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# electrical and timing repair
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # legal placement
 detailed_placement
