@@ -68,7 +68,8 @@
       "+test=tap",
       "+test=bist",
       "+test=bist +srf_sram_fault=u_part3."
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/srf_model.sv",

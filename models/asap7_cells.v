@@ -1,5 +1,3 @@
-// simulation stand-ins for the kit cells that the RTL instantiates
-
 module ICGx1_ASAP7_75t_R (
   output GCLK,
   input  ENA,
@@ -7,11 +5,18 @@ module ICGx1_ASAP7_75t_R (
   input  CLK
 );
 
-  reg enable_latched;
+  wire enable;
+  reg  enable_latched;
 
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latched <= ENA | SE;
+  assign enable = ENA | SE;
+
+  // An unknown CLK keeps the latch only where the enable agrees with it,
+  // as the kit's latch does.
+  always @(CLK or enable)
+    if (CLK === 1'b0)
+      enable_latched <= enable;
+    else if (CLK !== 1'b1 && enable_latched !== enable)
+      enable_latched <= 1'bx;
 
   assign GCLK = CLK & enable_latched;
 

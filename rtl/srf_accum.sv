@@ -594,7 +594,7 @@ module srf_accum #(
 
   // checks
   property slot_free_on_landing;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       land_valid |-> !slot_valid[land_parity] ||
                      (moves != 2'd0 && move_parity == land_parity) ||
                      (moves == 2'd2 && move_parity != land_parity);

@@ -151,15 +151,17 @@ module srf_rmw (
   assign busy = read_valid | add_valid | write_valid;
 
   // checks
+  // The checks wait for a known release of the reset stage, because it is
+  // unknown in the first cycles after power-up.
   property read_write_apart;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       !(write_valid && request && request_read);
   endproperty
 
   assert property (read_write_apart);
 
   property forward_exact;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       (add_valid && add_keep) |->
         (select_forward == ($past(macro_ce && macro_we) && $past(macro_addr) == $past(macro_addr, 2)));
   endproperty

@@ -107,6 +107,13 @@ module scad_srf_tb;
     forever #(1ns) hclk = ~hclk;
   end
 
+  // the clock steps round to zero at a coarser precision
+  initial begin
+    #(1ps);
+    if ($realtime == 0)
+      fail("time precision coarser than 1 ps, give the bench a 1ns/1ps timescale");
+  end
+
   initial begin
     #(3.7ns);
     forever #(10ns) tck = ~tck;
