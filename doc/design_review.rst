@@ -85,5 +85,5 @@ The plan was reviewed twice before the RTL by reviewers who had no part in it an
    * - S3
      - Each partition's readout stops the shared stream and starves the other five: with patch ends 2,048 cycles apart the engine falls to about 2.9 G samples/s, while ``engine_msps`` excludes readouts and ``burst_msps`` has no bound.
      - serious
-     - The upstream leaves a partition out of its rotation from its last segment until its patch has left on ``m_axis``. ``burst_msps`` is given a lower bound in the partition's sign-off goals.
+     - The upstream leaves a partition out of its rotation from its last segment until its patch has left on ``m_axis``. ``burst_msps`` is given a lower bound of 1,500 M samples/s among the top's sign-off goals (1,579 measured at ``LANES`` = 4).
      - ``test=workload`` (``burst_msps``)

@@ -374,7 +374,7 @@ Each reset clears its own domain alone. No port accepts a transfer while the log
      - 10 ns
      - the TAP to Test-Logic-Reset, instruction IDCODE, test mode and BIST select 0
 
-``core_rst_n`` is synchronized on both edges by two ``core_clk`` flops (``srf_reset_sync``) and reaches the partitions through one more register stage each, so every core register enters and leaves reset on a timed ``core_clk`` edge. No ASAP7 scan flop has an asynchronous reset, so the core resets synchronously. In test mode the synchronizer is bypassed to the raw port. The minimum length covers the synchronizer, the partition stage and three ``hclk`` cycles, so that the ``hclk`` side sees every core reset.
+``core_rst_n`` is synchronized on both edges by two ``core_clk`` flops (``srf_reset_sync``) and reaches the partitions through one more register stage each, so every core register enters and leaves reset on a timed ``core_clk`` edge. The top's own units take the synchronizer's output through a stage of their own beside each unit, so that no reset net crosses the die in one cycle. No ASAP7 scan flop has an asynchronous reset, so the core resets synchronously. In test mode the synchronizer is bypassed to the raw port. The minimum length covers the synchronizer, the partition stage and three ``hclk`` cycles, so that the ``hclk`` side sees every core reset.
 
 ``hresetn`` is released by the bus on an ``hclk`` edge and serves the ``hclk`` registers directly as a synchronous reset, so an access in the first cycle after release is taken. It is synchronized only where it enters the core domain.
 
@@ -421,7 +421,29 @@ Floorplan
 
 The partition outline is 3:2 at 56% starting utilization, counting cells and macros over the core. All ports lie on the south edge on M5. The sixteen banks stand in eight columns of two, flush with the north core edge, above a port strip. The columns face each other in pairs, mirrored on the left and unmirrored on the right, so that their pin edges share one logic channel. Two pairs lie west of the centre and two east, and each channel holds the read-modify-write units and the lanes of its four banks. The kernel store stands in the centre as a facing pair of three macros, with the structure-tensor unit between them and the position unit and sample issue below. The port strip holds the ingress, readout and BIST control. The partition routes on M1 to M6 and leaves every third M6 track to the top. Its power pins are M6 straps.
 
+The outline follows from the synthesized netlist. At ``LANES`` = 4 the partition's standard cells take 7,383 um² and its 22 macros 26,685 um² (16 x 16.72 x 84 plus 6 x 16.72 x 42), so 56% needs a core of 60,836 um², or 302.1 x 201.4 um at 3:2. The core is snapped to whole sites and to a row count of 4 mod 8, which puts its top edge on the M4 grid where the macro pins meet their tracks: 302.076 x 201.960 um, 55.8% utilization, in a die of 302.076 x 203.168 um. The banks (168 um) leave a port strip of about 34 um.
+
+.. list-table:: Partition macro columns
+   :header-rows: 1
+
+   * - group
+     - orientation (west, east column)
+   * - bank pair 0
+     - MY, R0
+   * - bank pair 1
+     - MY, R0
+   * - kernel store, macros 0 to 2 and 3 to 5
+     - MY, R0
+   * - bank pair 2
+     - MY, R0
+   * - bank pair 3
+     - MY, R0
+
+A column pair is two 16.72 um columns with an 18 um channel between their pin edges. The channel of a bank follows ``LANES``, so that each channel holds the read-modify-write units of its four banks and the lanes that own them. The partition's M6 tracks lie at y = 0.080 and 0.144 um plus multiples of 0.192 um, and the top's at 0.016 um plus multiples of 0.192 um, so the partition origin must lie on a 0.192 um grid in y in both orientations.
+
 The top places the partitions in two rows of three, the north row unmirrored and the south row mirrored about the x axis, so that all port edges face one east-west channel. Channels between partitions are at most 12 um wide. The stream input and dispatch lie in a west strip, collection, normalizer and stream output in an east strip, and the registers, TAP and BIST control in a south strip with the AHB-Lite, TAP, scan and clock pins. The top routes on M1 to M7, over the partitions on the reserved M6 tracks and on M7, and its links carry relay registers across the channel.
+
+The top's die is 992.682 x 440.640 um: a 12 um west strip, three partitions with two channels of 11.988 um, a 48 um east strip and a 20 um south strip, with the 12 um spine between the rows. The column pitch is a multiple of 0.432 um, which keeps the partition pins on the top's M5 tracks. The spine alone holds about 460 usable horizontal tracks, against about 1,200 link wires at the cut between the middle and east columns, so the links also use the reserved M6 tracks over the partitions, reached from M7.
 
 Power
 -----

@@ -96,3 +96,8 @@ reason = "BIST done and fail into the TAP's STATUS register; done rises a cycle 
 scheme = "static"
 from = ["u_tap.test_mode$*"]
 reason = "set by the SCAN instruction, which changes only while the tester holds the functional clocks"
+
+# whole bursts of both frame kinds with the upstream's rotation rule; 1,579 at LANES = 4
+[[goal]]
+figure = "bench_burst_msps"
+min = 1500.0
