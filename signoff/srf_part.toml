@@ -62,3 +62,10 @@ reason = "scan flops, chains and lockup latches are put in after placement"
 # the 4.0 mW counted for a 256x128 and exceeds the 2.0 mW counted for a 256x64
 [power]
 mode = "func"
+
+# a bank macro of the west column turned from MY to R0 in the placed DEF
+[[fault]]
+name = "turned_bank"
+build = '''sed -i -E "0,/(fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/" build/srf_part/3_place.def'''
+command = "make check-floorplan-srf_part"
+says = "FAIL srf_part pairs"

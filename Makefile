@@ -1,0 +1,154 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+LEVELS = srf_part scad_srf
+# each level's sources, as its design file lists them
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+RTL_srf_part := $(call design_files,srf_part)
+RTL_scad_srf := $(call design_files,scad_srf)
+
+RESETS_srf_part = rst_n
+RESETS_scad_srf = core_rst_n hresetn trst_n
+
+# the top takes the partition as a black box, with its timing view once the partition has one
+BLACKBOXES_scad_srf = srf_part
+BLOCK_LIBS_scad_srf = $(wildcard build/srf_part/views/srf_part_ss.lib)
+
+.PHONY: all synth floorplan place early bench xcheck check FORCE
+.SECONDARY:
+.PRECIOUS: build/bench/%.log
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(LEVELS:%=build/%/synth.v)
+floorplan: $(LEVELS:%=build/%/2_floorplan.odb)
+place: $(LEVELS:%=build/%/3_place.odb)
+
+# content stamps
+# A stamp holds the command and the sums of its inputs, and is replaced only when these change,
+# so a stage reruns on new content and not on a newer date.
+stamp = mkdir -p $(@D) && { echo '$(2)'; sha256sum $(1); } > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/%/synth.stamp: FORCE
+	@$(call stamp,$(RTL_$*) tools/synth.tcl constraints/derates.sdc $(wildcard constraints/$*/*.sdc) $(BLOCK_LIBS_$*),$(SYNTH) $(RESETS_$*) $(BLACKBOXES_$*))
+
+build/%/synth.v: build/%/synth.stamp
+	RESETS='$(RESETS_$*)' BLACKBOXES='$(BLACKBOXES_$*)' BLOCK_LIBS='$(BLOCK_LIBS_$*)' $(SYNTH) $* $@ $(RTL_$*) > build/$*/synth.log 2>&1 \
+		|| { tail -20 build/$*/synth.log; exit 1; }
+
+# layout stages
+FLOW_COMMON = $(wildcard flow/lib/*.tcl flow/$*/setup.tcl)
+LATER_SCRIPTS = flow/$*/place.tcl flow/$*/abstract.tcl
+PART_VIEWS_scad_srf = $(wildcard build/srf_part/views/srf_part.lef build/srf_part/views/srf_part_*.lib)
+
+build/%/2_floorplan.stamp: FORCE | build/%/synth.v
+	@$(call stamp,build/$*/synth.v $(sort $(FLOW_COMMON) $(filter-out $(LATER_SCRIPTS),$(wildcard flow/$*/*.tcl))) \
+		$(wildcard constraints/$*/*.sdc) $(PART_VIEWS_$*),$(PNR))
+
+build/%/2_floorplan.odb: build/%/2_floorplan.stamp
+	LEVEL=$* BUILD=build/$* $(PNR) -log build/$*/2_floorplan.log flow/$*/floorplan.tcl
+
+build/%/3_place.stamp: FORCE | build/%/2_floorplan.odb
+	@$(call stamp,build/$*/2_floorplan.odb $(FLOW_COMMON) flow/$*/place.tcl $(wildcard constraints/$*/*.sdc),$(PNR))
+
+build/%/3_place.odb: build/%/3_place.stamp
+	LEVEL=$* BUILD=build/$* $(PNR) -log build/$*/3_place.log flow/$*/place.tcl
+
+# constraints against the placed design, else the netlist
+early: $(LEVELS:%=early-%)
+
+early-%: build/%/synth.v
+	signoff run signoff/$*.toml --early $(firstword $(wildcard build/$*/3_place.def) build/$*/synth.v)
+
+# the testbench in the simulator, one run for each entry of the design's bench
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("designs/scad_srf.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; d = json.load(open("designs/scad_srf.json")); print(" ".join(",".join(w[1:] for w in a.split()) for a in d["bench"]["plusargs"]))')
+
+# memory models, and the project's own models of the kit cells in the RTL (clock gate, root mux)
+SIM_MODELS = models/fakeram_256x128.v models/fakeram_256x64.v models/asap7_cells.v
+
+bench: $(BENCH_RUNS:%=build/bench/%.log)
+
+build/bench/%.log: FORCE
+	@mkdir -p $(@D)
+	$(SIM) $(BENCH_FILES) $(SIM_MODELS) --timescale 1ns/1ps --top scad_srf_tb --seed 1 \
+		+$(subst $(comma), +,$*) +period_ns=0.689655 > $@ 2>&1; status=$$?; tail -3 $@; \
+		[ $$status -eq 0 ] && [ "$$(tail -1 $@)" = "BENCH PASS" ]
+
+# power-up from unknown state in four states (XCHECK_ARGS=+skip_reset=trst_n shows a failure)
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/scad_srf.json"))["files"]))')
+
+xcheck:
+	scripts/reset_xcheck build/xcheck/xcheck.log $(SIM) $(DESIGN_FILES) tb/scad_srf_xcheck_tb.sv $(SIM_MODELS) \
+		--timescale 1ns/1ps --top scad_srf_xcheck_tb --seed 1 +period_ns=0.689655 $(XCHECK_ARGS)
+
+comma = ,
+
+# the checks that every landing runs
+check:
+	signoff run signoff/srf_part.toml --only lock,design,bench
+	signoff run signoff/scad_srf.toml --only lock,design,bench
+
+FORCE:
+
+include ci.mk
+
+# clock tree, routing, repair and hand-off
+LATER_SCRIPTS += flow/$*/clock.tcl flow/$*/route.tcl flow/$*/eco.tcl
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+build/%/4_cts.stamp: FORCE | build/%/3_place.odb
+	@$(call stamp,build/$*/3_place.odb $(FLOW_COMMON) flow/$*/clock.tcl $(wildcard constraints/$*/*.sdc),$(PNR))
+
+build/%/4_cts.odb: build/%/4_cts.stamp
+	LEVEL=$* BUILD=build/$* $(PNR) -log build/$*/4_cts.log flow/$*/clock.tcl
+
+build/%/5_route.stamp: FORCE | build/%/4_cts.odb
+	@$(call stamp,build/$*/4_cts.odb $(FLOW_COMMON) flow/$*/route.tcl $(wildcard constraints/$*/*.sdc),$(PNR))
+
+build/%/5_route.odb: build/%/5_route.stamp
+	LEVEL=$* BUILD=build/$* $(PNR) -log build/$*/5_route.log flow/$*/route.tcl
+
+# the final database, after a repair of what still fails on the routed design
+build/%/6_final.stamp: FORCE | build/%/5_route.odb
+	@$(call stamp,build/$*/5_route.odb $(FLOW_COMMON) flow/$*/eco.tcl $(wildcard constraints/$*/*.sdc),$(PNR))
+
+build/%/6_final.odb build/%/6_final.def build/%/6_final.v: build/%/6_final.stamp
+	LEVEL=$* BUILD=build/$* $(PNR) -log build/$*/6_final.log flow/$*/eco.tcl
+
+build/%/6_final.gds.stamp: FORCE | build/%/6_final.def
+	@$(call stamp,build/$*/6_final.def scripts/stream_gds.py,$(KLAYOUT_PYTHON))
+
+build/%/6_final.gds: build/%/6_final.gds.stamp
+	$(KLAYOUT_PYTHON) scripts/stream_gds.py build/$*/6_final.def $@ > build/$*/6_final_gds.log 2>&1 \
+		|| { tail -5 build/$*/6_final_gds.log; exit 1; }
+
+# partition views for the top, one corner a session
+PART_VIEW_FILES = $(addprefix build/srf_part/views/,srf_part.lef srf_part_ss.lib srf_part_tt.lib srf_part_ff.lib)
+
+.PHONY: views
+views: $(PART_VIEW_FILES)
+
+build/srf_part/views.stamp: FORCE | build/srf_part/6_final.odb
+	@$(call stamp,build/srf_part/6_final.odb $(wildcard flow/lib/*.tcl) flow/srf_part/setup.tcl \
+		flow/srf_part/abstract.tcl $(wildcard constraints/srf_part/*.sdc),$(PNR))
+
+$(PART_VIEW_FILES) &: build/srf_part/views.stamp
+	for corner in ss tt ff; do \
+		CORNER=$$corner LEVEL=srf_part BUILD=build/srf_part $(PNR) -log build/srf_part/abstract_$$corner.log \
+			flow/srf_part/abstract.tcl || exit 1; \
+	done
+
+# the top's GDS, with the partition's own layout in place of its abstract
+TOP_BLOCK_FILES = build/srf_part/views/srf_part.lef build/srf_part/6_final.gds
+
+build/scad_srf/6_final.gds.stamp: FORCE | build/scad_srf/6_final.def build/srf_part/6_final.gds
+	@$(call stamp,build/scad_srf/6_final.def scripts/stream_top_gds.py $(TOP_BLOCK_FILES),$(KLAYOUT_PYTHON))
+
+build/scad_srf/6_final.gds: build/scad_srf/6_final.gds.stamp
+	$(KLAYOUT_PYTHON) scripts/stream_top_gds.py build/scad_srf/6_final.def $@ --block $(TOP_BLOCK_FILES) \
+		> build/scad_srf/6_final_gds.log 2>&1 || { tail -5 build/scad_srf/6_final_gds.log; exit 1; }
