@@ -29,14 +29,14 @@ check-flow-%:
 	@mkdir -p $(CI_OUT)/reports
 	LEVEL=$* BUILD=build/$* DATABASE=build/$*/$(CI_DATABASE_$*).odb THREADS=$(THREADS) REPORTS=$(CI_OUT)/reports \
 		$(PNR) -log $(CI_OUT)/reports/$*_check_flow.log scripts/check_flow.tcl > /dev/null; status=$$?; \
-		grep -E '^(PASS|FAIL|SKIP) |^flow check' $(CI_OUT)/reports/$*_check_flow.log; exit $$status
+		grep -E '^(PASS|FAIL|OPEN|SKIP) |^flow check' $(CI_OUT)/reports/$*_check_flow.log; exit $$status
 
 check-floorplan-%: THREADS = $(CI_THREADS)
 check-floorplan-%:
 	@mkdir -p $(CI_OUT)/reports
 	LEVEL=$* BUILD=build/$* SYNTH=build/$*/synth.v FLOORPLAN=build/$*/2_floorplan.def PLACED=build/$*/3_place.def \
 		THREADS=$(THREADS) $(PNR) -log $(CI_OUT)/reports/$*_check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
-		status=$$?; grep -E '^(PASS|FAIL) |^floorplan check' $(CI_OUT)/reports/$*_check_floorplan.log; exit $$status
+		status=$$?; grep -E '^(PASS|FAIL|OPEN) |^floorplan check' $(CI_OUT)/reports/$*_check_floorplan.log; exit $$status
 
 # synthesized netlist first, so that a failure of the layout's netlist is told apart from one of synthesis
 equivalence-%: THREADS = $(CI_THREADS)

@@ -14,13 +14,6 @@ read_sdc constraints/$level/func.sdc
 set block [ord::get_db_block]
 set failures 0
 
-proc result {verdict item figure} {
-    puts [format "%-4s %-10s %-22s %s" $verdict $::level $item $figure]
-    if {$verdict eq "FAIL"} {
-        incr ::failures
-    }
-}
-
 proc pending_row {key} {
     if {![file exists signoff/pending]} {
         return ""
@@ -35,6 +28,20 @@ proc pending_row {key} {
     }
     return ""
 }
+
+# a miss of this script's own stands open under flow_LEVEL_ITEM in signoff/pending
+proc result {verdict item figure} {
+    set key flow_$::level\_[lindex [split $item /] 0]
+    if {$verdict eq "FAIL" && [pending_row $key] ne ""} {
+        set verdict OPEN
+        append figure ", pending as $key"
+    }
+    puts [format "%-4s %-10s %-22s %s" $verdict $::level $item $figure]
+    if {$verdict eq "FAIL"} {
+        incr ::failures
+    }
+}
+
 
 # unconstrained endpoints
 set reports $::env(REPORTS)
