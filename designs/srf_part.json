@@ -67,7 +67,8 @@
       "+test=reset_minimum",
       "+test=tap",
       "+test=bist",
-      "+test=bist +srf_sram_fault=u_part3."
+      "+test=bist +srf_sram_fault=u_part3.",
+      "+test=bist +srf_sram_fault=g_bank[2]."
     ],
     "timescale": "1ns/1ps"
   },

@@ -408,9 +408,40 @@ module scad_srf_tb;
   // s_axis monitor and model
   srf_engine_model model = new();
 
+  // A partition takes nothing from its ingress from the end of a patch until the patch has left, so
+  // until half of it has left s_axis takes at most the ingress's 20 beats for it and the eight that
+  // the top's link holds (stream buffer and up to three relays).
+  localparam int ROOM_BEATS = 28;
+
+  int segment_part = -1;
+  bit segment_start = 1;
+  bit holding [PARTITIONS];
+  int held_beats [PARTITIONS];
+  int most_held = 0;
+
+  function automatic void take_input_beat();
+    int waiting;
+    if (segment_start)
+      segment_part = (s_axis_tuser[0] && s_axis_tdata[2:0] < 3'(PARTITIONS)) ? int'(s_axis_tdata[2:0]) : -1;
+    segment_start = s_axis_tlast;
+    if (segment_part < 0) begin
+      model.take_beat(s_axis_tdata, s_axis_tuser[0], s_axis_tlast);
+      return;
+    end
+
+    if (holding[segment_part])
+      held_beats[segment_part]++;
+    waiting = model.finished[segment_part].size();
+    model.take_beat(s_axis_tdata, s_axis_tuser[0], s_axis_tlast);
+    if (model.finished[segment_part].size() > waiting) begin
+      holding[segment_part] = 1;
+      held_beats[segment_part] = 0;
+    end
+  endfunction
+
   always @(posedge core_clk)
     if (core_rst_n && s_axis_tvalid && s_axis_tready)
-      model.take_beat(s_axis_tdata, s_axis_tuser[0], s_axis_tlast);
+      take_input_beat();
 
   // m_axis checker
   int ready_percent = 100;
@@ -477,6 +508,14 @@ module scad_srf_tb;
     if (m_axis_tdata !== expected.beat[output_index])
       fail($sformatf("partition %0d beat %0d (point %0d, %0d): got %h expected %h", expected.part, output_index,
                      2 * (output_index % 32), output_index / 32, m_axis_tdata, expected.beat[output_index]));
+    if (output_index == PATCH_BEATS / 2 && holding[expected.part]) begin
+      if (held_beats[expected.part] > ROOM_BEATS)
+        fail($sformatf("s_axis took %0d beats for partition %0d while it read out", held_beats[expected.part],
+                       expected.part));
+      if (held_beats[expected.part] > most_held)
+        most_held = held_beats[expected.part];
+      holding[expected.part] = 0;
+    end
     output_index++;
     if (output_index == PATCH_BEATS) begin
       patch_end_cycle = core_cycle;
@@ -491,6 +530,9 @@ module scad_srf_tb;
   always @(negedge core_rst_n) begin
     model.reset();
     plan.clear();
+    segment_start = 1;
+    for (int p = 0; p < PARTITIONS; p++)
+      holding[p] = 0;
   end
 
   // scan outputs stay 0 outside test mode
@@ -499,8 +541,10 @@ module scad_srf_tb;
       fail($sformatf("scan_out %h outside test mode", scan_out));
 
   // AHB-Lite master
+  // the data phase is sampled in both halves, because the bus outputs change on rising hclk edges only
   task automatic ahb_transfer(logic [11:0] address, bit write, logic [31:0] wdata, output logic [31:0] rdata,
                               input logic [2:0] size = 3'd2);
+    logic [33:0] early;
     @(negedge hclk);
     ahb_hsel = 1;
     ahb_haddr = address;
@@ -508,11 +552,16 @@ module scad_srf_tb;
     ahb_hwrite = write;
     ahb_hsize = size;
     @(posedge hclk);
+    #(0.5ns);
+    early = {ahb_hreadyout, ahb_hresp, ahb_hrdata};
     @(negedge hclk);
     ahb_hsel = 0;
     ahb_htrans = 2'b00;
     ahb_hwrite = 0;
     ahb_hwdata = wdata;
+    #(0.5ns);
+    if (hresetn === 1'b1 && {ahb_hreadyout, ahb_hresp, ahb_hrdata} !== early)
+      fail($sformatf("AHB outputs changed in the data phase at %h", address));
     @(posedge hclk);
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
       fail($sformatf("AHB data phase at %h: hreadyout %b hresp %b", address, ahb_hreadyout, ahb_hresp));
@@ -695,7 +744,7 @@ module scad_srf_tb;
     item.ends_patch = 1;
   endfunction
 
-  function automatic void plan_patch(int part, int mono_frames, int color_frames);
+  function automatic scene plan_body(int part, int mono_frames, int color_frames);
     scene picture;
     picture = new();
     plan_base(part, picture, random_align(), random_align());
@@ -703,7 +752,11 @@ module scad_srf_tb;
       plan_frame(part, 1 + (f - 1) % 7, picture, random_align(), random_align());
     for (int f = 0; f < color_frames; f++)
       plan_frame(part, 8 + f % 8, picture, random_align(), random_align());
-    plan_end(part, picture);
+    return picture;
+  endfunction
+
+  function automatic void plan_patch(int part, int mono_frames, int color_frames);
+    plan_end(part, plan_body(part, mono_frames, color_frames));
   endfunction
 
   function automatic bit stream_idle();
@@ -729,7 +782,7 @@ module scad_srf_tb;
     start = core_cycle;
     while (!(stream_idle() && output_idle())) begin
       @(posedge core_clk);
-      if (core_cycle - start > 400000)
+      if (core_cycle - start > 150000)
         fail($sformatf("%s: stream or patches still pending", what));
     end
   endtask
@@ -743,6 +796,16 @@ module scad_srf_tb;
       expect_register(SAMPLES, 32'hffffffff, 32'(model.samples()), {what, ": SAMPLES"});
     expect_register(ERROR, 32'h0000033f, model.errors, {what, ": ERROR"});
     expect_register(STATUS, 32'h013fffff, {8'h01, 6'h0, phases}, {what, ": STATUS"});
+  endtask
+
+  task automatic wait_samples(string what);
+    logic [31:0] data;
+    for (int k = 0; k < 2000; k++) begin
+      ahb_read(SAMPLES, data);
+      if (data == 32'(model.samples()))
+        return;
+    end
+    fail($sformatf("%s: SAMPLES %0d, expected %0d", what, data, model.samples()));
   endtask
 
   task automatic clear_errors();
@@ -849,6 +912,24 @@ module scad_srf_tb;
       fail("no sum wrapped");
   endtask
 
+  // phase during readout
+  task automatic watch_readout(int patches);
+    logic [31:0] data;
+    int part;
+    int seen;
+    for (int k = 0; k < patches; k++) begin
+      while (!(expected != null && output_index >= PATCH_BEATS / 2))
+        @(posedge core_clk);
+      part = expected.part;
+      seen = patches_seen;
+      ahb_read(STATUS, data);
+      if (data[3 * part +: 3] !== 3'd3)
+        fail($sformatf("partition %0d in phase %0d while its patch leaves", part, data[3 * part +: 3]));
+      while (patches_seen == seen)
+        @(posedge core_clk);
+    end
+  endtask
+
   task automatic run_together();
     scene picture [PARTITIONS];
     obey_rotation = 0;
@@ -863,11 +944,15 @@ module scad_srf_tb;
                                          picture[p])));
       end
     end
-    drain("together");
-    $display("patch order %p", patch_order);
+    fork
+      watch_readout(PARTITIONS + PARTITIONS / 2);
+      drain("together");
+    join
+    $display("patch order %p, most beats taken during a readout %0d", patch_order, most_held);
   endtask
 
   task automatic run_segments();
+    scene picture [PARTITIONS];
     max_rows = 5;
     partial_percent = 20;
     user_noise = 1;
@@ -875,14 +960,20 @@ module scad_srf_tb;
     ready_percent = 60;
     stagger_cycles = 0;
     for (int p = 0; p < PARTITIONS; p += 2)
-      plan_patch(p, 2, 2);
-    begin
-      scene picture;
-      picture = new();
-      plan_base(3, picture, random_align(), random_align());
-      plan.add(3, build_segment(3, 2, 34, random_align(), random_align(), 0, 4 * MONO_ROW_BEATS, picture));
-      plan.add(3, ending(build_segment(3, 9, 17, random_align(), random_align(), 1, 3 * COLOR_ROW_BEATS, picture)));
-    end
+      picture[p] = plan_body(p, 2, 2);
+    picture[3] = new();
+    plan_base(3, picture[3], random_align(), random_align());
+    plan.add(3, build_segment(3, 2, 34, random_align(), random_align(), 0, 4 * MONO_ROW_BEATS, picture[3]));
+    plan.add(3, build_segment(3, 9, 17, random_align(), random_align(), 0, 3 * COLOR_ROW_BEATS, picture[3]));
+    while (!stream_idle())
+      @(posedge core_clk);
+    wait_samples("segments");
+
+    // a lone color sample near grid point (0, 0) ends each patch on an idle partition
+    for (int p = 0; p < PARTITIONS; p++)
+      if (p != 1 && p != 5)
+        plan.add(p, ending(build_segment(p, 8 + $urandom_range(0, 7), 0, $urandom_range(64, 127),
+                                         $urandom_range(64, 127), 1, 1, picture[p])));
     drain("segments");
   endtask
 
@@ -1031,6 +1122,8 @@ module scad_srf_tb;
     plan_patch(1, 2, 1);
     while (!(expected != null && output_index > 1000))
       @(posedge core_clk);
+    // the next patch comes from another partition
+    next_part = (expected.part + 1) % PARTITIONS;
     core_reset(40);
     after_core_reset("core reset");
     expect_register(CTRL, 32'hffffffff, 32'h1, "CTRL kept by core reset");
@@ -1271,38 +1364,75 @@ module scad_srf_tb;
     drain("tap");
   endtask
 
+  // phases of a BIST run
+  task automatic watch_bist_phases();
+    logic [31:0] data;
+    logic [2:0] phase;
+    int step [PARTITIONS];
+    int finished;
+    longint start;
+    start = core_cycle;
+    finished = 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      step[p] = 0;
+    while (finished < PARTITIONS) begin
+      if (core_cycle - start > 8000)
+        fail($sformatf("BIST phases not seen in order, steps %p", step));
+      ahb_read(STATUS, data);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        phase = data[3 * p +: 3];
+        case (step[p])
+          0: if (phase == 3'd5)
+               step[p] = 1;
+          1: if (phase == 3'd4)
+               step[p] = 2;
+             else if (phase != 3'd5)
+               fail($sformatf("partition %0d went from BIST to phase %0d", p, phase));
+          2: if (phase == 3'd0) begin
+               step[p] = 3;
+               finished++;
+             end else if (phase != 3'd4) begin
+               fail($sformatf("partition %0d went from clearing to phase %0d", p, phase));
+             end
+          default: ;
+        endcase
+      end
+    end
+  endtask
+
   task automatic run_bist();
     string fault;
-    int faulty;
-    int abandoned;
+    logic [5:0] faulty;
     logic [63:0] value;
-    logic [31:0] data;
     bit seen_done;
-    faulty = -1;
-    if ($value$plusargs("srf_sram_fault=%s", fault))
+    int after;
+
+    // a fault pattern without a partition hits all six
+    faulty = '0;
+    if ($value$plusargs("srf_sram_fault=%s", fault)) begin
+      faulty = 6'h3f;
       for (int i = 0; i + 6 < fault.len(); i++)
         if (fault.substr(i, i + 5) == "u_part")
-          faulty = fault.getc(i + 6) - "0";
-    $display("BIST with SRAM fault in partition %0d", faulty);
+          faulty = 6'(1 << (fault.getc(i + 6) - "0"));
+    end
+    $display("BIST with SRAM faults in partitions %b", faulty);
 
-    // a patch in accumulation at the start is abandoned
-    abandoned = (faulty == 0) ? 1 : 0;
-    begin
+    // patches in accumulation at the start are abandoned
+    for (int p = 0; p < PARTITIONS; p++) begin
       scene picture;
       picture = new();
-      plan_base(abandoned, picture, random_align(), random_align());
+      plan_base(p, picture, random_align(), random_align());
     end
-    drain("patch before BIST");
-    for (int k = 0; k < 2000; k++) begin
-      ahb_read(SAMPLES, data);
-      if (data == 32'(model.samples()))
-        break;
-    end
-    check_counters("before BIST", 18'(1 << (3 * abandoned)));
+    drain("patches before BIST");
+    wait_samples("before BIST");
+    check_counters("before BIST", 18'o111111);
 
-    tap_instruction(IR_BIST);
-    model.partition[abandoned].abandon();
-    wait_core(2800);
+    fork
+      watch_bist_phases();
+      tap_instruction(IR_BIST);
+    join
+    for (int p = 0; p < PARTITIONS; p++)
+      model.partition[p].abandon();
     tap_instruction(IR_STATUS);
     seen_done = 0;
     for (int k = 0; k < 40 && !seen_done; k++) begin
@@ -1312,13 +1442,17 @@ module scad_srf_tb;
     $display("BIST STATUS done %b fail %b", value[5:0], value[11:6]);
     if (!seen_done)
       fail($sformatf("BIST done %b", value[5:0]));
-    if (value[11:6] !== ((faulty < 0) ? 6'h00 : 6'(1 << faulty)))
-      fail($sformatf("BIST fail %b with fault in partition %0d", value[11:6], faulty));
+    if (value[11:6] !== faulty)
+      fail($sformatf("BIST fail %b with faults in partitions %b", value[11:6], faulty));
     wait_hclk(40);
     expect_register(STATUS, 32'h013fffff, 32'h01000000, "STATUS after BIST");
 
-    plan_patch(abandoned, 1, 1);
-    plan_patch((faulty == 5) ? 4 : 5, 1, 0);
+    after = 0;
+    for (int p = PARTITIONS - 1; p >= 0 && after < 2; p--)
+      if (!faulty[p]) begin
+        plan_patch(p, 1, after);
+        after++;
+      end
     drain("after BIST");
   endtask
 
