@@ -18,10 +18,10 @@ proc read_asap7_lefs {} {
     }
 }
 
-# corner is ss (setup and hold) or ff (hold); the memories have a typical view only
+# corner is ss (setup and hold), tt (views) or ff (hold); the memories have a typical view only
 proc asap7_liberty_files {corner} {
     set nldm $::platform/lib/NLDM
-    set process [dict get {ss SS ff FF} $corner]
+    set process [dict get {ss SS tt TT ff FF} $corner]
     set files {}
     foreach vt {RVT LVT SLVT} {
         lappend files $nldm/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz

@@ -4,11 +4,14 @@ set corner $::env(CORNER)
 set corners [list $corner]
 source [file join [file dirname [info script]] setup.tcl]
 
+# The hand-off views come from the final database. Earlier stages serve the top
+# while the partition is not yet routed.
 foreach stage {6_final 5_route 4_cts 3_place} {
     if {[file exists $build/$stage.odb]} {
         break
     }
 }
+puts "views of $corner from $stage"
 read_db $build/$stage.odb
 
 # The driving cell on the clock port would be counted into every arc of the

@@ -70,6 +70,10 @@ proc place_column {names x orientation} {
         set y [expr {$y - [$master getHeight]}]
         place_macro -macro_name $name -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
             -orientation $orientation -exact
+
+        # Flush macros left the upper one's lowest pin too close to the lower one's
+        # M4 blockage, so the router could not space it: keep four M4 pitches apart.
+        set y [expr {$y - 192}]
     }
 }
 

@@ -1,0 +1,95 @@
+source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/reports.tcl
+source $flow_dir/lib/ports.tcl
+source $flow_dir/lib/scan.tcl
+
+# The fanin of a partition's inputs also yields the top's own instance, which has no
+# database object and stops the shared launch_arrival. This copy leaves it out.
+proc launch_arrival {inst scene} {
+    set cell [get_cells [$inst getName]]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set arrivals {}
+    foreach start [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+        set start_inst [sta::sta_to_db_inst $start]
+        if {$start_inst eq "NULL" || [$start_inst isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $start -filter "is_register_clock == 1"] {
+            lappend arrivals [clock_arrival [get_full_name $pin] $scene]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "no register launches into [$inst getName]"
+    }
+    mean $arrivals
+}
+
+set func_sdc constraints/$::env(LEVEL)/func.sdc
+read_db $build/3_place.odb
+read_sdc $func_sdc
+free_test_inputs core_clk {scan_en scan_in[*]} {scan_in[*]}
+set_asap7_wire_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# register trees
+# The tree builder would put the partitions' core_clk pins at the leaves of the
+# register tree and delay every top register by their insertion delay, so the pins
+# are taken off the net until the register trees stand.
+# SLVT buffers bring the tree in about 110 ps earlier than LVT. This matters because
+# every port path pays the derate on the whole tree at both ends.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set partition_clocks [detach_macro_clocks core_clk]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_skew 25
+
+# partition branch
+# The partitions' registers should see the clock with the top's relay registers, so
+# the pins lead these by the insertion delay of the slow view. The tree leaves have
+# a slew near 40 ps, which picks the entry of the table.
+set channel [open $part_views/srf_part_ss.lib]
+set liberty [read $channel]
+close $channel
+if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]+)"} \
+        $liberty -> insertion]} {
+    error "no max_clock_tree_path on core_clk in srf_part_ss.lib"
+}
+set insertion [lindex [split $insertion ,] 4]
+puts "partition insertion delay at ss: $insertion"
+build_macro_branch $partition_clocks $clock_buffers $insertion ss 100
+detailed_placement
+report_macro_leads $partition_clocks ss
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+free_test_inputs core_clk {scan_en scan_in[*]} {scan_in[*]}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree {ss ff}
+report_clock_skew -scenes ss -include_internal_latency
+
+# repair
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_hold_buffers
+report_corner_slacks {ss ff}
+report_clock_tree {ss ff}
+report_macro_leads $partition_clocks ss
+report_macro_leads $partition_clocks ff
+report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout} \
+    > $build/4_cts_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -fields {slew capacitance fanout} \
+    > $build/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def

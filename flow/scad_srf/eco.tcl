@@ -1,0 +1,81 @@
+source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/reports.tcl
+source $flow_dir/lib/ports.tcl
+source $flow_dir/lib/eco.tcl
+
+set func_sdc constraints/$::env(LEVEL)/func.sdc
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+free_test_inputs core_clk {scan_en scan_in[*]} {scan_in[*]}
+set_propagated_clock [all_clocks]
+set_asap7_wire_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.1
+set trial [expr {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL)}]
+set congestion [expr {$trial ? "-allow_congestion" : ""}]
+
+# Extraction drops the router's patches from the database, so the final files are
+# written ahead of it, and again after each repair.
+proc write_final {} {
+    write_db $::build/6_final.odb
+    write_def $::build/6_final.def
+    write_verilog $::build/6_final.v
+    write_verilog -include_pwr_gnd $::build/6_final_pwr.v
+}
+write_final
+
+set rules $::platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules -for_timing
+report_corner_slacks {ss ff}
+
+proc timing_fails {} {
+    expr {[worst_slack ss max] < 0 || [worst_slack ss min] < 0 || [worst_slack ff min] < 0}
+}
+
+# repair on the routed cells
+# A trial layout does not route cleanly, so it gets no rounds.
+set rounds [expr {$trial ? 0 : 3}]
+set round 0
+while {[timing_fails] && $round < $rounds} {
+    incr round
+    set before [cell_snapshot]
+    remove_fillers
+    global_route -start_incremental
+
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup
+    repair_timing -hold -hold_margin 2
+
+    # only new, resized and reconnected cells move, so the others keep their wires
+    lock_cells $before
+    detailed_placement
+    unlock_cells $before
+
+    set touched [touched_nets $before]
+    puts "eco round $round: [llength $touched] routed nets to route again"
+    foreach net $touched {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental {*}$congestion
+    detailed_route -output_drc $build/6_final_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -verbose 1
+    report_router_violations $build/6_final_drc.rpt
+
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_placement -verbose
+    write_final
+
+    extract_parasitics -ext_model_file $rules -for_timing
+    report_corner_slacks {ss ff}
+}
+
+# reports
+report_design_area
+report_hold_buffers
+report_clock_tree {ss ff}
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,76 @@
+source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/reports.tcl
+source $flow_dir/lib/ports.tcl
+
+set func_sdc constraints/$::env(LEVEL)/func.sdc
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+free_test_inputs core_clk {scan_en scan_in[*]} {scan_in[*]}
+set_propagated_clock [all_clocks]
+set_asap7_wire_rc
+
+# global route
+# M6 is open only on the partitions' reserved tracks and M7 carries the straps, so
+# both keep a smaller reserve than the layers below.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.1
+
+# A trial run (ROUTE_TRIAL=1) goes on to detailed routing whatever global routing
+# leaves, to show where the router fails. Its layout is no hand-off.
+set trial [expr {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL)}]
+set congestion [expr {$trial ? "-allow_congestion" : ""}]
+global_route {*}$congestion -congestion_report_file $build/5_route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_corner_slacks {ss ff}
+
+# repair on the global routes
+foreach round {1 2} {
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup
+    repair_timing -hold -hold_margin 5
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/5_route_congestion.rpt
+
+    estimate_parasitics -global_routing
+    report_corner_slacks {ss ff}
+}
+report_design_area
+report_hold_buffers
+
+# Detailed routing starts only where the global routes leave setup within 2% of the
+# period and hold within 5 ps.
+set setup_floor -14
+set hold_floor -5
+foreach scene {ss ff} {
+    if {[worst_slack $scene max] >= $setup_floor && [worst_slack $scene min] >= $hold_floor} {
+        continue
+    }
+    if {!$trial} {
+        error "timing at $scene is too far off after global routing to start detailed routing"
+    }
+    puts "trial: timing at $scene is too far off after global routing"
+}
+
+# detailed route
+detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -verbose 1
+report_router_violations $build/5_route_drc.rpt
+
+# fill
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+write_db $build/5_route.odb
+write_def $build/5_route.def
+
+# timing on the extracted wires
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+report_corner_slacks {ss ff}
+report_clock_tree {ss ff}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
