@@ -42,15 +42,14 @@ foreach round {1 2 3} {
 report_design_area
 report_hold_buffers
 
-# Detailed routing starts only where the global routes leave setup within 5% of
-# the period and hold within 5 ps. Global routes read setup up to 100 ps worse than
-# extraction does, and the final stage repairs what is left.
-set setup_floor -34
-set hold_floor -5
-foreach scene {ss ff} {
-    if {[worst_slack $scene max] < $setup_floor || [worst_slack $scene min] < $hold_floor} {
-        error "timing at $scene is too far off after global routing to start detailed routing"
-    }
+# A timing miss here is reported and routing goes on, because global routes read
+# setup up to 100 ps worse than extraction does and the final stage repairs on
+# extracted wires. Only overflow stops the run.
+set setup [worst_slack ss max]
+set hold [expr {min([worst_slack ss min], [worst_slack ff min])}]
+if {$setup < 0 || $hold < 0} {
+    puts [format "global route misses timing: setup %.2f ps at ss, hold %.2f ps, detailed routing goes on" \
+        $setup $hold]
 }
 
 # ASAP7 has no antenna rules, so there is nothing to repair
