@@ -82,9 +82,20 @@ for index in top.called_cells():
 if empty:
     sys.exit("cells without a layout: " + " ".join(sorted(empty)))
 
-renamed = sorted(layout.cell(index).name for index in top.called_cells() if "$" in layout.cell(index).name)
-if renamed:
-    sys.exit(f"{len(renamed)} cells were copied under new names, first {renamed[0]}")
+# The reader keeps a block's vias apart from the top's own vias of the same name, as
+# NAME$1. Where both are equal, the block's instances take the top's cell.
+for index in sorted(top.called_cells()):
+    copy = layout.cell(index)
+    if "$" not in copy.name:
+        continue
+    original = layout.cell(copy.name.split("$")[0])
+    if original is None or signature(layout, original) != signature(layout, copy):
+        sys.exit(f"cell {copy.name} differs from {copy.name.split('$')[0]}")
+    for parent_index in list(copy.each_parent_cell()):
+        parent = layout.cell(parent_index)
+        for instance in [instance for instance in parent.each_inst() if instance.cell_index == index]:
+            instance.cell_index = original.cell_index()
+    layout.delete_cell(index)
 
 # each block and the vias under it as in its own file
 for path, block in blocks:
