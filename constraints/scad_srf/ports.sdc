@@ -34,10 +34,6 @@ set_input_delay {*}$test -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$test -max 8000 [get_ports {tdo tdo_en}]
 set_output_delay {*}$test -min 0 [get_ports {tdo tdo_en}]
 
-# scan outputs are gated to 0 outside test mode, and keep the tester's budget against tck
-set_output_delay {*}$test -max 8000 [get_ports {scan_out[*]}]
-set_output_delay {*}$test -min 0 [get_ports {scan_out[*]}]
-
 # asynchronous resets
 # core_rst_n only enters the two-flop reset synchronizer here, so it is bounded to one core period
 set_max_delay -ignore_clock_latency 689.655 -from [get_ports core_rst_n]

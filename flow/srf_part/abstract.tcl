@@ -15,14 +15,12 @@ puts "views of $corner from $stage"
 read_db $build/$stage.odb
 
 # The driving cell on the clock port would be counted into every arc of the
-# model, so the views are written from a copy of the SDC without it. Case
-# analysis is left out too, so that the scan and BIST ports keep their arcs for
-# the top's test modes.
+# model, so the views are written from a copy of the SDC without it.
 proc sdc_without_drivers {file} {
     set channel [open $file]
     set text ""
     foreach line [split [read $channel] \n] {
-        if {[regexp {^\s*(set_driving_cell|set_case_analysis)} $line]} {
+        if {[regexp {^\s*set_driving_cell} $line]} {
             continue
         }
         if {[regexp {^\s*source\s+(constraints/\S+)} $line -> inner]} {
