@@ -279,7 +279,9 @@ if {$level eq "srf_part"} {
     set figure [format "die %s x %s um, ratio %.4f, wanted 1.5" [um [$die dx]] [um [$die dy]] $ratio]
     result [expr {abs($ratio / 1.5 - 1) <= 0.01 ? "PASS" : "FAIL"}] outline $figure
 
-    # macro columns stacked from the north core edge
+    # Macro columns stacked from the north core edge. The top macro is flush with
+    # the edge, and each one below stands four M4 pitches (192 nm) lower, so that
+    # the upper macro's lowest pin keeps its spacing from the lower one's blockage.
     set banks [macros_of $block fakeram_256x128]
     set kernels [macros_of $block fakeram_256x64]
     set loose {}
@@ -289,7 +291,7 @@ if {$level eq "srf_part"} {
             if {[[$inst getBBox] yMax] != $edge} {
                 lappend loose "[$inst getName] top at [um [[$inst getBBox] yMax]], wanted [um $edge]"
             }
-            set edge [[$inst getBBox] yMin]
+            set edge [expr {[[$inst getBBox] yMin] - 192}]
         }
     }
     if {[llength $banks] != 16 || [llength $kernels] != 6} {
