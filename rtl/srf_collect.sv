@@ -15,8 +15,10 @@ module srf_collect #(
 );
 
   // data of the three columns take 3, 2 and 1 stages, for output pins about 650, 330 and 10 um
-  // from the east strip. grants are padded to one round trip for all partitions, and the waiting
-  // flags to one delay, because the round robin must see patches that end together in one cycle.
+  // from the east strip: one readout chain runs along the spine with a node at each column, so that
+  // the spine carries one link's width and not six. grants are padded to one round trip for all
+  // partitions, and the waiting flags to one delay, because the round robin must see patches that
+  // end together in one cycle.
   localparam int ROUND_TRIP = 4;
   localparam int WAIT_STAGES = 3;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -28,12 +30,11 @@ module srf_collect #(
   logic                  reset_n;
   logic [5:0]            arrived_valid;
   logic [5:0]            arrived_last;
-  logic [5:0][255:0]     arrived_data;
   logic [5:0]            waiting;
   logic [5:0]            grant;
   logic [5:0]            serving;
-  logic [3:0][5:0]       select;
-  logic [255:0]          selected;
+  logic [2:0][3:0][1:0]  node_select;
+  logic [2:0][255:0]     node;
   logic [ROUND_TRIP+1:0] echo;
   logic [COUNT_BITS-1:0] in_flight;
   logic                  active;
@@ -63,7 +64,6 @@ module srf_collect #(
     logic [DATA_STAGES-1:0]  valid_delay;
     logic [WAIT_STAGES-1:0]  waiting_delay;
     logic [DATA_STAGES-1:0]  last_delay;
-    logic [255:0]            data_delay [DATA_STAGES];
 
     always_ff @(posedge clk) begin
       link_reset_n <= rst_n;
@@ -109,35 +109,35 @@ module srf_collect #(
 
     always_ff @(posedge clk) begin
       last_delay <= DATA_STAGES'({last_delay, part_last[part]});
-      data_delay[0] <= part_data[part];
-      for (int stage = 1; stage < DATA_STAGES; stage++) begin
-        data_delay[stage] <= data_delay[stage-1];
-      end
     end
 
     assign arrived_valid[part] = valid_delay[DATA_STAGES-1];
     assign arrived_last[part] = last_delay[DATA_STAGES-1];
-    assign arrived_data[part] = data_delay[DATA_STAGES-1];
     assign waiting[part] = waiting_delay[WAIT_STAGES-1];
   end
 
-  // selection
-  // the select follows current, which changes only after the last beat of a patch has been taken
-  // here, and holds one copy for each quarter of the word to keep its fan-out local
+  // readout chain
+  // the node of column c takes the beat of partition c or c+3 while that partition is served, and
+  // else the node to its west. current changes only after the last beat of a patch has reached
+  // beat_data, and a newly served partition's first beat comes a round trip after its grant, so
+  // every valid beat passes each node under its own partition's select. each node holds one copy
+  // of the select for each quarter of the word, to keep its fan-out local.
   always_ff @(posedge clk) begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      for (int part = 0; part < 6; part++) begin
-        select[quarter][part] <= current == 3'(part);
+    for (int column = 0; column < 3; column++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        node_select[column][quarter] <= {current == 3'(column + 3), current == 3'(column)};
       end
     end
   end
 
-  always_comb begin
-    selected = '0;
+  always_ff @(posedge clk) begin
     for (int quarter = 0; quarter < 4; quarter++) begin
-      for (int part = 0; part < 6; part++) begin
-        selected[64*quarter +: 64] = selected[64*quarter +: 64]
-                                   | (arrived_data[part][64*quarter +: 64] & {64{select[quarter][part]}});
+      node[0][64*quarter +: 64] <= node_select[0][quarter][0] ? part_data[0][64*quarter +: 64]
+                                                              : part_data[3][64*quarter +: 64];
+      for (int column = 1; column < 3; column++) begin
+        node[column][64*quarter +: 64] <= node_select[column][quarter][0] ? part_data[column][64*quarter +: 64]
+                                        : node_select[column][quarter][1] ? part_data[column+3][64*quarter +: 64]
+                                        : node[column-1][64*quarter +: 64];
       end
     end
   end
@@ -153,7 +153,7 @@ module srf_collect #(
   always_ff @(posedge clk) begin
     beat_last <= |(arrived_valid & arrived_last);
     beat_part <= current;
-    beat_data <= selected;
+    beat_data <= node[2];
   end
 
   assign patch_end = beat_valid & beat_last;
