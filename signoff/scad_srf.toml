@@ -36,6 +36,11 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches in the scan chains where a chain passes from one clock tree to the next, on the clock of the flop before"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -52,6 +52,11 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of each scan chain, ahead of scan_out, on the clock of the chain's last flop"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -108,7 +108,7 @@ proc stitch_scan_chains {chains scan_in scan_out test_mode} {
         set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
         [$latch findITerm D] connect $previous
         [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
-        set latched [odb::dbNet_create $block scan_lockup_$chain]
+        set latched [odb::dbNet_create $block scan_lockup_q_$chain]
         [$latch findITerm Q] connect $latched
         $latch setLocation {*}[inst_center $tail]
         $latch setPlacementStatus PLACED
