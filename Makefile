@@ -42,7 +42,8 @@ build/%/synth.v: build/%/synth.stamp
 
 # layout stages
 FLOW_COMMON = $(wildcard flow/lib/*.tcl flow/$*/setup.tcl)
-LATER_SCRIPTS = flow/$*/place.tcl flow/$*/abstract.tcl
+PLACE_SCRIPTS = flow/$*/place.tcl $(wildcard flow/$*/scan_stitch.tcl)
+LATER_SCRIPTS = $(PLACE_SCRIPTS) flow/$*/abstract.tcl
 PART_VIEWS_scad_srf = $(wildcard build/srf_part/views/srf_part.lef build/srf_part/views/srf_part_*.lib)
 
 build/%/2_floorplan.stamp: FORCE | build/%/synth.v
@@ -53,7 +54,7 @@ build/%/2_floorplan.odb: build/%/2_floorplan.stamp
 	LEVEL=$* BUILD=build/$* $(PNR) -log build/$*/2_floorplan.log flow/$*/floorplan.tcl
 
 build/%/3_place.stamp: FORCE | build/%/2_floorplan.odb
-	@$(call stamp,build/$*/2_floorplan.odb $(FLOW_COMMON) flow/$*/place.tcl $(wildcard constraints/$*/*.sdc),$(PNR))
+	@$(call stamp,build/$*/2_floorplan.odb $(FLOW_COMMON) $(PLACE_SCRIPTS) $(wildcard constraints/$*/*.sdc),$(PNR))
 
 build/%/3_place.odb: build/%/3_place.stamp
 	LEVEL=$* BUILD=build/$* $(PNR) -log build/$*/3_place.log flow/$*/place.tcl

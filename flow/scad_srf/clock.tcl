@@ -28,6 +28,7 @@ proc launch_arrival {inst scene} {
 
 set func_sdc constraints/$::env(LEVEL)/func.sdc
 read_db $build/3_place.odb
+set_opt_config -area_per_period 20 -close_reachable 1
 read_sdc $func_sdc
 free_test_inputs core_clk {scan_en scan_in[*]} {scan_in[*]}
 set_asap7_wire_rc

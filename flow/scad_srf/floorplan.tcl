@@ -267,6 +267,26 @@ dict for {register spot} $spots {
 }
 puts "port registers: $fixed fixed beside partition pins"
 
+# readout chain
+# each node register of the chain stands in the middle of the spine between the two out_data pins
+# of its bit, for global placement alone. the mux ahead of it then sits at the pins, so that the
+# short budget of the partition outputs covers only the spine's width, and the long hop is the full
+# cycle from node to node.
+set nodes 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_collect\.node\\\[(\d+)\\\]} [$inst getName] -> index]} { continue }
+  set column [expr {$index / 256}]
+  set pin [[$block findInst u_part$column] findITerm "out_data\[[expr {$index % 256}]\]"]
+  set box [$pin getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {round(($spine_y - 0.5) * $dbu)}]
+  $inst setPlacementStatus FIRM
+  incr nodes
+}
+if {$nodes != 768} {
+  error "expected 768 readout chain registers, found $nodes"
+}
+puts "readout chain: $nodes registers fixed between the partition pins"
+
 # pins
 set middle_x [expr {$die_ux / 2}]
 set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \

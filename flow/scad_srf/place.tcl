@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/2_floorplan.odb
+
+# the top's rows are mostly empty (free area over four times the cell area), so repair may spend
+# area for slack past its default exchange rate, and goes on past the worst end
+set_opt_config -area_per_period 20 -close_reachable 1
 read_sdc constraints/$::env(LEVEL)/func.sdc
 set_asap7_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -24,6 +28,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# scan chains by location, ahead of repair, so that the scan nets are buffered with the rest
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib scan.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+stitch_top_scan_chains 36 4 u_part0/test_mode
 
 # electrical and timing repair
 estimate_parasitics -placement

@@ -5,6 +5,7 @@ source $flow_dir/lib/ports.tcl
 
 set func_sdc constraints/$::env(LEVEL)/func.sdc
 read_db $build/4_cts.odb
+set_opt_config -area_per_period 20 -close_reachable 1
 set ::clock_tree_built 1
 read_sdc $func_sdc
 free_test_inputs core_clk {scan_en scan_in[*]} {scan_in[*]}
