@@ -97,6 +97,7 @@ check:
 FORCE:
 
 include ci.mk
+include sims.mk
 
 # clock tree, routing, repair and hand-off
 LATER_SCRIPTS += flow/$*/clock.tcl flow/$*/route.tcl flow/$*/eco.tcl

@@ -1,0 +1,284 @@
+module scan_shifter #(
+  parameter int CHAINS = 6
+) (
+  output logic clock,
+  input  logic ready,
+  output logic scan_en,
+  output logic [CHAINS-1:0] scan_in,
+  input  logic [CHAINS-1:0] scan_out
+);
+  localparam int PART_CHAINS = 6;
+  localparam int TOP_CHAINS = 4;
+  localparam int MARGIN = 300;
+  localparam int MATCHED = 64;
+
+  // shift clock, 50 MHz
+  initial begin
+    clock = 0;
+    scan_en = 0;
+    scan_in = '0;
+    #(10ns);
+    forever begin
+      clock = 1;
+      #(10ns);
+      clock = 0;
+      #(10ns);
+    end
+  end
+
+  // the flow cuts the scan flops of a level, in placement order, into chains of equal count
+  function automatic int expected_length(int chain, int part_flops, int top_flops);
+    int flops;
+    int count;
+    int index;
+    if (chain < 6 * PART_CHAINS) begin
+      flops = part_flops;
+      count = PART_CHAINS;
+      index = chain % PART_CHAINS;
+    end else begin
+      flops = top_flops;
+      count = TOP_CHAINS;
+      index = chain - 6 * PART_CHAINS;
+    end
+    return (index + 1) * flops / count - index * flops / count;
+  endfunction
+
+  function automatic logic [15:0] lfsr_step(logic [15:0] state);
+    return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+  endfunction
+
+  logic [CHAINS-1:0] driven [$];
+  logic [CHAINS-1:0] seen [$];
+
+  initial begin
+    int part_flops;
+    int top_flops;
+    int expected [CHAINS];
+    int longest;
+    int cycles;
+    int failures;
+    logic [15:0] state [CHAINS];
+
+    if (!$value$plusargs("part_flops=%d", part_flops))
+      $fatal(1, "SCAN FAIL: no +part_flops");
+    top_flops = 0;
+    if (CHAINS > PART_CHAINS && !$value$plusargs("top_flops=%d", top_flops))
+      $fatal(1, "SCAN FAIL: no +top_flops");
+    longest = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      expected[c] = expected_length(c, part_flops, top_flops);
+      if (expected[c] > longest)
+        longest = expected[c];
+      state[c] = 16'h1 + 16'(c * 2477);
+    end
+    cycles = longest + MARGIN;
+
+    // inputs change on the falling edge, outputs are read 1 ns ahead of the rising edge
+    wait (ready === 1'b1);
+    @(negedge clock);
+    scan_en = 1;
+    for (int k = 0; k < cycles; k++) begin
+      logic [CHAINS-1:0] bits;
+      for (int c = 0; c < CHAINS; c++) begin
+        state[c] = lfsr_step(state[c]);
+        bits[c] = state[c][0];
+      end
+      scan_in = bits;
+      driven.push_back(bits);
+      #(9ns);
+      seen.push_back(scan_out);
+      @(negedge clock);
+    end
+
+    // the shortest delay at which every later output follows the input, with one polarity,
+  // against the expected length and an inversion at every flop
+    failures = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      int length;
+      bit inverting;
+      bit expected_inverting;
+      string verdict;
+      length = -1;
+      for (int d = 1; d + MATCHED <= cycles && length < 0; d++) begin
+        bit match;
+        logic polarity;
+        polarity = seen[d][c] ^ driven[0][c];
+        match = polarity !== 1'bx;
+        for (int k = d; k < cycles && match; k++)
+          if ((seen[k][c] ^ polarity) !== driven[k - d][c])
+            match = 0;
+        if (match) begin
+          length = d;
+          inverting = polarity;
+        end
+      end
+      expected_inverting = expected[c] % 2;
+      if (length < 0)
+        verdict = $sformatf("FAIL, no delay up to %0d cycles carries the pattern (last output %b)",
+                            cycles - MATCHED, seen[cycles - 1][c]);
+      else if (length != expected[c] || inverting != expected_inverting)
+        verdict = $sformatf("FAIL, expected %0d flops, %s", expected[c],
+                            expected_inverting ? "inverting" : "not inverting");
+      else
+        verdict = "PASS";
+      if (length < 0)
+        $display("chain %2d: %s", c, verdict);
+      else
+        $display("chain %2d: %4d flops, %s, %s", c, length, inverting ? "inverting" : "not inverting", verdict);
+      if (verdict != "PASS")
+        failures++;
+    end
+
+    if (failures > 0) begin
+      $error("%0d of %0d chains failed", failures, CHAINS);
+      $display("SCAN FAIL");
+    end else begin
+      $display("SCAN PASS");
+    end
+    $finish;
+  end
+
+endmodule
+
+// partition: test mode and scan enable straight from the bench, core_clk as shift clock
+module srf_part_scan_tb;
+  logic clock;
+  logic scan_en;
+  logic [5:0] scan_in;
+  logic [5:0] scan_out;
+  logic in_ready;
+  logic [255:0] out_data;
+  logic out_last;
+  logic out_valid;
+  logic [2:0] status_phase;
+  logic status_sample;
+  logic status_error;
+  logic bist_done;
+  logic bist_fail;
+
+  scan_shifter #(.CHAINS(6)) shifter (
+    .clock(clock),
+    .ready(1'b1),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  srf_part dut (
+    .core_clk(clock),
+    .rst_n(1'b0),
+    .in_data(64'h0),
+    .in_header(1'b0),
+    .in_last(1'b0),
+    .in_valid(1'b0),
+    .in_ready(in_ready),
+    .out_data(out_data),
+    .out_last(out_last),
+    .out_valid(out_valid),
+    .out_ready(1'b0),
+    .status_phase(status_phase),
+    .status_sample(status_sample),
+    .status_error(status_error),
+    .test_mode(1'b1),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .bist_start(1'b0),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+endmodule
+
+// top: test mode from the SCAN instruction, with the functional clocks and resets held
+module scad_srf_scan_tb;
+  localparam logic [3:0] IR_SCAN = 4'b0010;
+
+  logic tck;
+  logic ready = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  logic trst_n = 0;
+  logic tdo;
+  logic tdo_en;
+  logic scan_en;
+  logic [39:0] scan_in;
+  logic [39:0] scan_out;
+  logic s_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tlast;
+  logic [2:0] m_axis_tuser;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  scan_shifter #(.CHAINS(40)) shifter (
+    .clock(tck),
+    .ready(ready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  scad_srf dut (
+    .core_clk(1'b0),
+    .core_rst_n(1'b0),
+    .hclk(1'b0),
+    .hresetn(1'b0),
+    .s_axis_tdata(64'h0),
+    .s_axis_tvalid(1'b0),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tlast(1'b0),
+    .s_axis_tuser(1'b0),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(1'b0),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .ahb_hsel(1'b0),
+    .ahb_haddr(12'h0),
+    .ahb_htrans(2'b00),
+    .ahb_hwrite(1'b0),
+    .ahb_hsize(3'd2),
+    .ahb_hwdata(32'h0),
+    .ahb_hready(1'b1),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .tdo(tdo),
+    .tdo_en(tdo_en),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // TAP master as in the functional testbench: tms and tdi change on the falling edge
+  task automatic tap_step(bit mode, bit data_in);
+    @(negedge tck);
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+  endtask
+
+  // Test-Logic-Reset, then Shift-IR with SCAN, and back to Run-Test/Idle, where tms low keeps it
+  initial begin
+    #(30ns);
+    trst_n = 1;
+    repeat (5)
+      tap_step(1, 0);
+    tap_step(0, 0);
+    tap_step(1, 0);
+    tap_step(1, 0);
+    tap_step(0, 0);
+    tap_step(0, 0);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, IR_SCAN[i]);
+    tap_step(1, 0);
+    tap_step(0, 0);
+    ready = 1;
+  end
+endmodule
