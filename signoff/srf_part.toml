@@ -74,3 +74,60 @@ name = "turned_bank"
 build = '''sed -i -E "0,/(fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/" build/srf_part/3_place.def'''
 command = "make check-floorplan-srf_part"
 says = "FAIL srf_part pairs"
+
+# the project's own layout checks, each against a damaged copy of the final database
+# two in five cells swapped to the SLVT flavour
+[[fault]]
+name = "slvt_cells"
+build = "make -s -f scripts/faults/faults.mk slvt"
+command = "make check-flow-srf_part"
+says = "FAIL srf_part   slvt"
+needs = ["build/srf_part/6_final.odb"]
+
+# two hold buffers stacked in front of an address pin of three SRAMs
+[[fault]]
+name = "stacked_hold_buffers"
+build = "make -s -f scripts/faults/faults.mk hold_buffers"
+command = "make check-flow-srf_part"
+says = "FAIL srf_part   hold_buffers"
+needs = ["build/srf_part/6_final.odb"]
+
+# the core outline cleared
+[[fault]]
+name = "no_core"
+build = "make -s -f scripts/faults/faults.mk outline"
+command = "make check-flow-srf_part"
+says = "FAIL srf_part   outline"
+needs = ["build/srf_part/6_final.odb"]
+
+# every other scan flop mirrored through the die centre
+[[fault]]
+name = "scattered_scan_flops"
+build = "make -s -f scripts/faults/faults.mk scan_wirelength"
+command = "make check-flow-srf_part"
+says = "FAIL srf_part   scan_wirelength"
+needs = ["build/srf_part/6_final.odb"]
+
+# the clock port cut from its tree
+[[fault]]
+name = "cut_clock_port"
+build = "make -s -f scripts/faults/faults.mk clock_tree"
+command = "make check-flow-srf_part"
+says = "FAIL srf_part   clock_tree/func"
+needs = ["build/srf_part/6_final.odb"]
+
+# a clock-path slew limit in the functional constraints
+[[fault]]
+name = "clock_slew_limit"
+patch = "scripts/faults/clock_slew_limit.patch"
+command = "make check-flow-srf_part"
+says = "FAIL srf_part   clock_slew"
+needs = ["build/srf_part/6_final.odb"]
+
+# one scan input of the routed partition cut
+[[fault]]
+name = "cut_scan_input"
+build = '''sed -i '0,/\.SI([^)]*)/s//.SI()/' build/srf_part/6_final.v'''
+command = "make scan-sim-srf_part"
+says = "scan-sim-srf_part: FAIL"
+needs = ["build/srf_part/6_final.v"]
