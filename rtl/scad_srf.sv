@@ -62,7 +62,7 @@ module scad_srf (
   logic [5:0]        part_error;
   logic [5:0]        bist_done;
   logic [5:0]        bist_fail;
-  logic              bist_start;
+  logic [5:0]        bist_start;
   logic              bist_select_core;
   logic [11:0]       bist_status;
 
@@ -143,7 +143,7 @@ module scad_srf (
     .scan_en       (scan_en),
     .scan_in       (scan_in[5:0]),
     .scan_out      (scan_out[5:0]),
-    .bist_start    (bist_start),
+    .bist_start    (bist_start[0]),
     .bist_done     (bist_done[0]),
     .bist_fail     (bist_fail[0])
   );
@@ -167,7 +167,7 @@ module scad_srf (
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:6]),
     .scan_out      (scan_out[11:6]),
-    .bist_start    (bist_start),
+    .bist_start    (bist_start[1]),
     .bist_done     (bist_done[1]),
     .bist_fail     (bist_fail[1])
   );
@@ -191,7 +191,7 @@ module scad_srf (
     .scan_en       (scan_en),
     .scan_in       (scan_in[17:12]),
     .scan_out      (scan_out[17:12]),
-    .bist_start    (bist_start),
+    .bist_start    (bist_start[2]),
     .bist_done     (bist_done[2]),
     .bist_fail     (bist_fail[2])
   );
@@ -215,7 +215,7 @@ module scad_srf (
     .scan_en       (scan_en),
     .scan_in       (scan_in[23:18]),
     .scan_out      (scan_out[23:18]),
-    .bist_start    (bist_start),
+    .bist_start    (bist_start[3]),
     .bist_done     (bist_done[3]),
     .bist_fail     (bist_fail[3])
   );
@@ -239,7 +239,7 @@ module scad_srf (
     .scan_en       (scan_en),
     .scan_in       (scan_in[29:24]),
     .scan_out      (scan_out[29:24]),
-    .bist_start    (bist_start),
+    .bist_start    (bist_start[4]),
     .bist_done     (bist_done[4]),
     .bist_fail     (bist_fail[4])
   );
@@ -263,7 +263,7 @@ module scad_srf (
     .scan_en       (scan_en),
     .scan_in       (scan_in[35:30]),
     .scan_out      (scan_out[35:30]),
-    .bist_start    (bist_start),
+    .bist_start    (bist_start[5]),
     .bist_done     (bist_done[5]),
     .bist_fail     (bist_fail[5])
   );

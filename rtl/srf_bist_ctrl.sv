@@ -6,7 +6,7 @@ module srf_bist_ctrl (
   input  logic [5:0]  bist_done,
   input  logic [5:0]  bist_fail,
   output logic        select_core,
-  output logic        bist_start,
+  output logic [5:0]  bist_start,
   output logic [11:0] bist_status
 );
 
@@ -29,14 +29,15 @@ module srf_bist_ctrl (
   end
 
   // start on the rising edge
-  // select_seen resets to 1 so that a core reset under a held BIST instruction starts no run
+  // select_seen resets to 1 so that a core reset under a held BIST instruction starts no run.
+  // each partition takes the start pulse from a register of its own, which stands beside its pin.
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       select_seen <= 1'b1;
-      bist_start <= 1'b0;
+      bist_start <= '0;
     end else begin
       select_seen <= select_core;
-      bist_start <= select_core & ~select_seen;
+      bist_start <= {6{select_core & ~select_seen}};
     end
   end
 

@@ -29,7 +29,7 @@ if {[llength $parts] != 6} {
 # columns step on 0.432 um, the common multiple of the site (0.054) and the M5 pitch (0.048),
 # so the partition pins stay on the top's M5 tracks and the channels stay within 12 um
 set margin 1.08
-set west_strip 12.0
+set west_strip 24.0
 set east_strip 48.0
 set south_strip 20.0
 set channel_limit 12.0
@@ -170,7 +170,7 @@ set strips [list \
     [list $east_x $collect_high $right $top]] \
     {u_normalizer.* u_stream_out.*}] \
   [strip_region south_strip [list [list $west_x $margin $east_x [expr {$south_y - $halo}]]] \
-    {u_ahb_regs.* u_tap.* u_bist_ctrl.u_* u_bist_ctrl.reset_n* u_bist_ctrl.select_seen* u_bist_ctrl.bist_start*
+    {u_ahb_regs.* u_tap.* u_bist_ctrl.u_* u_bist_ctrl.reset_n* u_bist_ctrl.select_seen*
      u_core_clock_mux.* u_hclk_mux.*}]]
 grow_groups $strips
 

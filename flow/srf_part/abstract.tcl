@@ -36,7 +36,9 @@ set views $build/views
 file mkdir $views
 set sdc $views/${level}_views.sdc
 set channel [open $sdc w]
-puts -nonewline $channel [sdc_without_drivers $func_sdc]
+# the BIST mode's constraints are the functional ones with bist_start free, so the views give the
+# top an arc for the start pulse in every mode
+puts -nonewline $channel [sdc_without_drivers constraints/$level/bist.sdc]
 close $channel
 read_sdc $sdc
 
