@@ -16,7 +16,7 @@ RESETS_scad_srf = core_rst_n hresetn trst_n
 BLACKBOXES_scad_srf = srf_part
 BLOCK_LIBS_scad_srf = $(wildcard build/srf_part/views/srf_part_ss.lib)
 
-.PHONY: all synth floorplan place early bench xcheck check FORCE
+.PHONY: all synth floorplan place cts route final gds early bench xcheck check FORCE
 .SECONDARY:
 .PRECIOUS: build/bench/%.log
 .DELETE_ON_ERROR:
@@ -26,6 +26,10 @@ all: place
 synth: $(LEVELS:%=build/%/synth.v)
 floorplan: $(LEVELS:%=build/%/2_floorplan.odb)
 place: $(LEVELS:%=build/%/3_place.odb)
+cts: $(LEVELS:%=build/%/4_cts.odb)
+route: $(LEVELS:%=build/%/5_route.odb)
+final: $(LEVELS:%=build/%/6_final.odb)
+gds: $(LEVELS:%=build/%/6_final.gds)
 
 # content stamps
 # A stamp holds the command and the sums of its inputs, and is replaced only when these change,
@@ -98,6 +102,7 @@ FORCE:
 
 include ci.mk
 include sims.mk
+include flat.mk
 
 # clock tree, routing, repair and hand-off
 LATER_SCRIPTS += flow/$*/clock.tcl flow/$*/route.tcl flow/$*/eco.tcl
@@ -154,3 +159,22 @@ build/scad_srf/6_final.gds.stamp: FORCE | build/scad_srf/6_final.def build/srf_p
 build/scad_srf/6_final.gds: build/scad_srf/6_final.gds.stamp
 	$(KLAYOUT_PYTHON) scripts/stream_top_gds.py build/scad_srf/6_final.def $@ --block $(TOP_BLOCK_FILES) \
 		> build/scad_srf/6_final_gds.log 2>&1 || { tail -5 build/scad_srf/6_final_gds.log; exit 1; }
+
+# hand-off views of each level: GDS, LEF, Liberty, netlist, parasitics, constraints by mode and scan chain order
+HANDOFF = build/handoff
+HANDOFF_PARTS = chains func shift capture bist
+
+.PHONY: handoff
+handoff: $(LEVELS:%=handoff-%)
+
+handoff-%: build/%/6_final.gds spef
+	@mkdir -p $(HANDOFF)/$*
+	for part in $(HANDOFF_PARTS); do \
+		PART=$$part LEVEL=$* BUILD=build/$* OUT=$(HANDOFF)/$* $(PNR) -log $(HANDOFF)/$*/write_$$part.log \
+			scripts/write_handoff.tcl > /dev/null || exit 1; \
+	done
+	cp build/$*/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp build/$*/6_final.v $(HANDOFF)/$*/$*.v
+	for corner in $(FLAT_CORNERS); do cp build/$*/6_final_$$corner.spef $(HANDOFF)/$*/$*_$$corner.spef || exit 1; done
+	if [ $* = srf_part ]; then cp $(PART_VIEW_FILES) $(HANDOFF)/$*/; fi
+	ls $(HANDOFF)/$*

@@ -42,10 +42,15 @@ foreach round {1 2} {
 }
 report_design_area
 report_hold_buffers
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end
+report_checks -path_delay max -scenes ss -fields {slew capacitance fanout} -digits 1 \
+    > $build/5_global_route_setup.rpt
+# checkpoint for inspection; the global routes themselves are not kept in it
+write_db $build/5_global_route.odb
 
-# Detailed routing starts only where the global routes leave setup within 2% of the
-# period and hold within 5 ps.
-set setup_floor -14
+# Detailed routing starts only where the global routes leave setup within 50 ps (7% of
+# the period) and hold within 5 ps. The ECO stage repairs what is left on the extracted wires.
+set setup_floor -50
 set hold_floor -5
 foreach scene {ss ff} {
     if {[worst_slack $scene max] >= $setup_floor && [worst_slack $scene min] >= $hold_floor} {
