@@ -75,7 +75,7 @@ proc columns_of {insts} {
 }
 
 # Flops are counted from each scan_in through the SI pins. Buffers and
-# inverters that repair put on a scan net, and lockup latches, are searched through.
+# inverters (clock inverters too) that repair put on a scan net, and lockup latches, are searched through.
 proc next_in_chain {net} {
     set queue [list $net]
     set seen [dict create]
@@ -88,7 +88,7 @@ proc next_in_chain {net} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|DLL)} [[$inst getMaster] getName]]} {
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|DLL)} [[$inst getMaster] getName]]} {
                 continue
             }
             foreach output [$inst getITerms] {

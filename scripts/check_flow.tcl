@@ -225,7 +225,7 @@ proc scan_source {net} {
             return ""
         }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB|DLL)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|CKINV|HB|DLL)} [[$inst getMaster] getName]]} {
             return [centre [$driver getBBox]]
         }
         if {[dict exists $seen $inst]} {

@@ -74,6 +74,7 @@ name = "turned_bank"
 build = '''sed -i -E "0,/(fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/" build/srf_part/3_place.def'''
 command = "make check-floorplan-srf_part"
 says = "FAIL srf_part pairs"
+needs = ["build/srf_part/synth.v", "build/srf_part/2_floorplan.def", "build/srf_part/3_place.def"]
 
 # the project's own layout checks, each against a damaged copy of the final database
 # two in five cells swapped to the SLVT flavour
