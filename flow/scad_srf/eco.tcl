@@ -48,7 +48,7 @@ while {[timing_fails] && $round < $rounds} {
     global_route -start_incremental
 
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup
+    repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin 2
 
     # only new, resized and reconnected cells move, so the others keep their wires
@@ -64,7 +64,18 @@ while {[timing_fails] && $round < $rounds} {
     global_route -end_incremental {*}$congestion
     detailed_route -output_drc $build/6_final_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
         -verbose 1
+    # a round that the router leaves unclean is dropped, and the files of the round before stand
     report_router_violations $build/6_final_drc.rpt
+    set channel [open $build/6_final_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    if {$violations > 0 && !$trial} {
+        puts "eco round $round: dropped, the final files are those of round [expr {$round - 1}]"
+        file copy -force $build/6_final_drc.rpt $build/6_final_dropped_drc.rpt
+        set channel [open $build/6_final_drc.rpt w]
+        close $channel
+        exit
+    }
 
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
