@@ -1,4 +1,4 @@
-include = "signoff/scad_srf.limits.toml"
+include = ["signoff/scad_srf.limits.toml", "signoff/scad_srf.power.toml"]
 design = "designs/scad_srf.json"
 
 [files]
@@ -21,6 +21,11 @@ sdc = ["constraints/scad_srf/capture.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/scad_srf/bist.sdc"]
+
+# the bump feed points, committed from the floorplan stage's own file
+[[rebuilt]]
+committed = "signoff/scad_srf.power.toml"
+built = "build/scad_srf/power_sources.toml"
 
 [[macro]]
 name = "srf_part"

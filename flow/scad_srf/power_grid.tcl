@@ -70,6 +70,8 @@ for {set column 0} {$column < $bump_columns} {incr column} {
   }
 }
 set stream [open $build/power_sources.toml w]
+puts $stream "# feed points of the top's supply nets under the bumps, written by flow/scad_srf/power_grid.tcl"
+puts $stream "\[power\]"
 foreach net_name {VDD VSS} {
   puts $stream "sources.$net_name = \[\n  [join [dict get $sources $net_name] ",\n  "]\n\]"
 }
