@@ -32,7 +32,10 @@ foreach inst [$block getInsts] {
 # scan chains by location, ahead of repair, so that the scan nets are buffered with the rest
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib scan.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
-stitch_top_scan_chains 36 4 u_part0/test_mode
+# the south strip ends below the south row of partitions
+set south_box [[[ord::get_db_block] findInst u_part3] getBBox]
+set south_edge [expr {double([$south_box yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+stitch_top_scan_chains 36 4 u_part0/test_mode $south_edge
 
 # electrical and timing repair
 estimate_parasitics -placement

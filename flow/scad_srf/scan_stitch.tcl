@@ -1,25 +1,39 @@
 # the top's four scan chains, stitched by location after global placement
 # In shift mode tck reaches the flops on three trees of one clock: its own (the BIST status
 # synchronizers), through the hclk root (the bus registers) and through the core root (the rest).
-# The flops are ordered tree by tree, and within a tree in tiles 60 um wide from west to east, each
-# tile up its west half and down its east half in bands (as in the partitions), so that no step of
-# a chain crosses more than a tile or a gap between strips. That order is cut into four chains of
-# equal count; where a chain changes tree, a lockup latch on the clock of the flop before stands.
+# The flops are ordered tree by tree. Within a tree the south strip goes first, from west to east,
+# and the rest follows from east to west, each in tiles 60 um wide, each tile up its west half and
+# down its east half in bands (as in the partitions), so that no step of a chain crosses the empty
+# rows between the south strip and the spine. That order is cut into four chains of equal count;
+# where a chain changes tree, a lockup latch on the clock of the flop before stands.
 # No chain ends on a synchronizer's first stage. Each chain ends in an AND with test mode, in place
 # of the buffer that held its scan_out low.
-proc tile_order {flops band tile} {
+proc tile_order {flops band tile direction} {
   set tiles [dict create]
   foreach flop $flops {
     dict lappend tiles [expr {[lindex [inst_center $flop] 0] / $tile}] $flop
   }
   set order {}
-  foreach index [lsort -integer [dict keys $tiles]] {
+  foreach index [lsort -integer $direction [dict keys $tiles]] {
     lappend order {*}[order_stripe [dict get $tiles $index] $band]
   }
   return $order
 }
 
-proc stitch_top_scan_chains {first_chain chains test_mode_pin} {
+proc tree_order {flops band tile south_edge} {
+  set south {}
+  set rest {}
+  foreach flop $flops {
+    if {[lindex [inst_center $flop] 1] < $south_edge} {
+      lappend south $flop
+    } else {
+      lappend rest $flop
+    }
+  }
+  concat [tile_order $south $band $tile -increasing] [tile_order $rest $band $tile -decreasing]
+}
+
+proc stitch_top_scan_chains {first_chain chains test_mode_pin south_edge} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {int(5.4 * $dbu)}]
@@ -60,7 +74,8 @@ proc stitch_top_scan_chains {first_chain chains test_mode_pin} {
   }
   set flops {}
   foreach tree $trees {
-    lappend flops {*}[tile_order [dict get $by_tree $tree] $band [expr {int(60 * $dbu)}]]
+    lappend flops {*}[tree_order [dict get $by_tree $tree] $band [expr {int(60 * $dbu)}] \
+      [expr {int($south_edge * $dbu)}]]
   }
   set total [llength $flops]
 
