@@ -136,6 +136,12 @@ with_output_to_variable sdc_text {
     source constraints/$part/macros.sdc
 }
 set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean clock arrival at the registers, and here the partitions'
+# registers would move that mean by some 70 ps. Each level's own sign-off judges its ports,
+# so this check judges the paths between registers, across the partition boundary too.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
 section "constraints"
 puts $report_channel $sdc_text
 set sdc_warnings [warnings_of $sdc_text]
