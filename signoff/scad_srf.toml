@@ -42,6 +42,16 @@ name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
 [[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the registers hold no bits there: CTRL has bit 0 and ERROR bits 5:0, 8 and 9, and a transfer is taken on ahb_htrans[1] alone, as NONSEQ and SEQ are served alike"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "every AHB-Lite transfer completes in its data phase without wait states and with an OKAY response"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches in the scan chains where a chain passes from one clock tree to the next, on the clock of the flop before"
@@ -111,3 +121,28 @@ reason = "set by the SCAN instruction, which changes only while the tester holds
 [[goal]]
 figure = "bench_burst_msps"
 min = 1500.0
+
+# the project's own checks of the final netlists
+# scan inputs of the first and last scan flops of the top swapped
+[[fault]]
+name = "swapped_scan_inputs"
+build = '''awk 'NR == FNR { if (match($0, /\.SI\([^)]*\)/)) { count++; net[count] = substr($0, RSTART, RLENGTH) } next } /\.SI\(/ { seen++; if (seen == 1) sub(/\.SI\([^)]*\)/, net[count]); else if (seen == count) sub(/\.SI\([^)]*\)/, net[1]) } 1' build/scad_srf/6_final.v build/scad_srf/6_final.v > build/scad_srf/6_final.swapped && mv build/scad_srf/6_final.swapped build/scad_srf/6_final.v'''
+command = "make scan-sim-scad_srf"
+says = "scan-sim-scad_srf: FAIL"
+needs = ["build/scad_srf/6_final.v", "build/srf_part/6_final.v"]
+
+# BIST done and fail outputs of the partition swapped at their port buffers
+[[fault]]
+name = "swapped_bist_outputs"
+build = '''sed -i -e 's/\.Y(bist_fail))/.Y(bist_swap))/' -e 's/\.Y(bist_done))/.Y(bist_fail))/' -e 's/\.Y(bist_swap))/.Y(bist_done))/' build/srf_part/6_final.v'''
+command = "make bist-sim"
+says = "bist-sim-clean: FAIL"
+needs = ["build/scad_srf/6_final.v", "build/srf_part/6_final.v"]
+
+# one output of a partition cut in the top's netlist, for flat timing
+[[fault]]
+name = "flat_cut_partition_output"
+build = '''sed -i '/srf_part u_part0 /,/;/s/\.out_valid([^)]*)/.out_valid()/' build/scad_srf/6_final.v'''
+command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=ss"
+says = "the parasitics disagree with the netlists"
+needs = ["build/srf_part/6_final.odb", "build/srf_part/6_final.v", "build/srf_part/views/srf_part.lef", "build/scad_srf/6_final.odb", "build/scad_srf/6_final.v"]
