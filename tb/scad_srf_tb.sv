@@ -8,7 +8,7 @@ module scad_srf_tb;
   logic tck = 0;
   logic tms = 1;
   logic tdi = 0;
-  logic trst_n = 0;
+  logic trst_n = 1;
   logic tdo;
   logic tdo_en;
   logic scan_en = 0;
@@ -823,8 +823,16 @@ module scad_srf_tb;
     logic [31:0] data;
     core_rst_n = 0;
     hresetn = 0;
-    trst_n = 0;
+
+    // trst_n falls in the nonblocking region of time 0, so that the TAP sees an edge. its reset acts
+    // on the edge alone in simulation, and a test mode left at its power-up value stops the core clock.
+    trst_n <= 0;
+
+    // the design's assertions are held off until the resets have acted. a two-state start can leave
+    // a reset stage released over a pipeline of noise, which they would judge at the first edge.
+    $assertoff;
     wait_core(48);
+    $asserton;
     trst_n = 1;
     @(negedge hclk);
     hresetn = 1;
