@@ -1,4 +1,4 @@
-CI_STAGES = place
+CI_STAGES = final
 CI_THREADS = 4
 CI_SIGNOFF_JOBS =
 CI_OUT = build/ci
@@ -11,7 +11,7 @@ STAGE_DATABASE_final = 6_final
 CI_DATABASE = $(STAGE_DATABASE_$(lastword $(CI_STAGES)))
 
 CI_STEPS = tools $(LEVELS:%=function-%) flow $(LEVELS:%=flow-check-%) $(LEVELS:%=equivalence-%) \
-	$(LEVELS:%=early-check-%) $(LEVELS:%=floorplan-check-%)
+	$(LEVELS:%=early-check-%) $(LEVELS:%=floorplan-check-%) $(LEVELS:%=scan-sim-%) bist-sim xcheck
 
 .PHONY: ci
 
@@ -63,7 +63,7 @@ ci-tools:
 		echo "all found",found)
 
 ci-function-%:
-	$(call ci_step,function-$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)mutants \
+	$(call ci_step,function-$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
 		--out $(CI_OUT)/$*.function $(signoff_jobs),^SIGNOFF )
 
 ci-flow:
@@ -79,6 +79,15 @@ ci-equivalence-%:
 ci-early-check-%:
 	$(call ci_step,early-check-$*,signoff run signoff/$*.toml --early build/$*/3_place.def \
 		--out $(CI_OUT)/$*.early $(signoff_jobs),^SIGNOFF )
+
+ci-scan-sim-%:
+	$(call ci_step,scan-sim-$*,$(MAKE) --no-print-directory scan-sim-$*,: (PASS|FAIL))
+
+ci-bist-sim:
+	$(call ci_step,bist-sim,$(MAKE) --no-print-directory bist-sim,: (PASS|FAIL))
+
+ci-xcheck:
+	$(call ci_step,xcheck,$(MAKE) --no-print-directory xcheck,^reset xcheck)
 
 ci-floorplan-check-%:
 	$(call ci_step,floorplan-check-$*,$(MAKE) --no-print-directory check-floorplan-$*,^FAIL|^floorplan check)
