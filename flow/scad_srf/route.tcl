@@ -49,9 +49,12 @@ report_checks -path_delay max -scenes ss -fields {slew capacitance fanout} -digi
 write_db $build/5_global_route.odb
 
 # Detailed routing starts only where the global routes leave setup within 50 ps (7% of
-# the period) and hold within 5 ps. The ECO stage repairs what is left on the extracted wires.
+# the period) and hold within 40 ps. The ECO stage repairs what is left on the extracted wires.
+# Hold on the stream inputs is the loose bound: the 5% derates on a 470 ps tree at FF open a
+# 50 ps window against the mean arrival, and global routes judge the clock wires worse than
+# extraction does.
 set setup_floor -50
-set hold_floor -5
+set hold_floor -40
 foreach scene {ss ff} {
     if {[worst_slack $scene max] >= $setup_floor && [worst_slack $scene min] >= $hold_floor} {
         continue
