@@ -6,6 +6,7 @@ module srf_reset_sync (
 );
 
   logic synced_n;
+  logic func_select;
 
   srf_sync #(
     .WIDTH (1)
@@ -15,6 +16,19 @@ module srf_reset_sync (
     .q   (synced_n)
   );
 
-  assign rst_out_n = test_mode ? rst_in_n : synced_n;
+  // the test mode bypass is built of instantiated cells, so that case analysis can name u_select/A
+  // and u_mux/B2 and close the direct path from the reset pin outside the scan modes
+  INVx2_ASAP7_75t_R u_select (
+    .A (test_mode),
+    .Y (func_select)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (synced_n),
+    .A2 (func_select),
+    .B1 (rst_in_n),
+    .B2 (test_mode),
+    .Y  (rst_out_n)
+  );
 
 endmodule

@@ -83,38 +83,56 @@ reason = "IEEE 1149.1 clears the TAP asynchronously; the release is bounded by s
 # hclk and core_clk handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["hresetn", "u_ahb_regs.request$*"]
-reason = "bus reset and toggle request into the core"
+from = ["hresetn"]
+to = ["u_ahb_regs.u_to_core.meta*"]
+reason = "bus reset into the core side of the handshake"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "AHB-Lite's HRESETn is asserted and released on hclk and timed with the bus input budget, so the hclk registers take it as a synchronous reset; the SDC bounds only its way into the core synchronizer, which makes it asynchronous for this check"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.core_link_up$*", "u_ahb_regs.acknowledge$*"]
+from = ["u_ahb_regs.request*"]
+reason = "toggle request into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.core_link_up*", "u_ahb_regs.acknowledge*"]
 reason = "core reset state and toggle acknowledge into the hclk side"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.sent_enable$*"]
+from = ["u_ahb_regs.sent_enable*"]
 reason = "control word, held until the synchronized request is acknowledged"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.phase_snapshot$*", "u_ahb_regs.patches_snapshot$*", "u_ahb_regs.samples_snapshot$*", "u_ahb_regs.error_snapshot$*"]
+from = ["u_ahb_regs.phase_snapshot*", "u_ahb_regs.patches_snapshot*", "u_ahb_regs.samples_snapshot*", "u_ahb_regs.error_snapshot*"]
 reason = "status words, held from the acknowledge until the next synchronized request"
+
+# scan outputs of the partitions
+[[crossing]]
+scheme = "other"
+from = ["u_part*.scan_out"]
+modes = ["shift", "capture"]
+reason = "the partition views are written in the functional mode, which holds test mode at 0, so the partitions' scan outputs carry no arc to tck and count as asynchronous; the chains through the partitions are shifted in the simulation of the final netlists"
 
 # tck and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_select$*"]
+from = ["u_tap.bist_select*"]
 reason = "BIST select into the core, where its rising edge starts the runs"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_ctrl.done_status$*", "u_bist_ctrl.fail_status$*"]
+from = ["u_bist_ctrl.done_status*", "u_bist_ctrl.fail_status*"]
 reason = "BIST done and fail into the TAP's STATUS register; done rises a cycle after fail"
 
 [[crossing]]
 scheme = "static"
-from = ["u_tap.test_mode$*"]
+from = ["u_tap.test_mode*"]
 reason = "set by the SCAN instruction, which changes only while the tester holds the functional clocks"
 
 # whole bursts of both frame kinds with the upstream's rotation rule; 1,579 at LANES = 4

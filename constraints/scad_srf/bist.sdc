@@ -3,8 +3,8 @@ source constraints/derates.sdc
 
 # test mode is a TAP flop with only a QN output, so QN at 1 holds it at 0 and the roots pass the functional clocks
 set_case_analysis 1 [get_pins {u_tap.test_mode*/QN}]
-# synthesis reads this file before the TAP flops exist, so the root muxes' select pins are held too
-set_case_analysis 0 [get_pins {u_core_clock_mux.u_select/A u_core_clock_mux.u_mux/B2 u_hclk_mux.u_select/A u_hclk_mux.u_mux/B2}]
+# synthesis reads this file before the TAP flops exist, so the select pins of the root muxes and the reset bypass are held too
+set_case_analysis 0 [get_pins {u_core_clock_mux.u_select/A u_core_clock_mux.u_mux/B2 u_hclk_mux.u_select/A u_hclk_mux.u_mux/B2 u_core_reset_sync.u_select/A u_core_reset_sync.u_mux/B2}]
 # the BIST instruction holds BIST select at 1, QN at 0
 set_case_analysis 0 [get_pins {u_tap.bist_select*/QN}]
 # scan_en is held low outside the scan modes
