@@ -28,8 +28,26 @@ global_route {*}$congestion -congestion_report_file $build/5_route_congestion.rp
 estimate_parasitics -global_routing
 report_corner_slacks {ss ff}
 
-# repair on the global routes
-foreach round {1 2} {
+# Detailed routing starts only where the global routes leave setup within 60 ps (9% of
+# the period) and hold within 40 ps. The ECO stage repairs what is left on the extracted wires:
+# in run r07 it took the routed top from -32.6 ps to -0.55 ps in one round.
+# Hold on the stream inputs is the loose bound: the 5% derates on a 470 ps tree at FF open a
+# 50 ps window against the mean arrival that the input budgets count from, and global routes
+# judge the clock wires worse than extraction does.
+set setup_floor -60
+set hold_floor -40
+proc within_floors {} {
+    expr {[worst_slack ss max] >= $::setup_floor && [worst_slack ss min] >= $::hold_floor
+          && [worst_slack ff max] >= $::setup_floor && [worst_slack ff min] >= $::hold_floor}
+}
+
+# repair on the global routes, two rounds and up to two more while a round still gains
+set before [worst_slack ss max]
+foreach round {1 2 3 4} {
+    if {$round > 2 && ([within_floors] || [worst_slack ss max] <= $before)} {
+        break
+    }
+    set before [worst_slack ss max]
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup
@@ -48,14 +66,6 @@ report_checks -path_delay max -scenes ss -fields {slew capacitance fanout} -digi
 # checkpoint for inspection; the global routes themselves are not kept in it
 write_db $build/5_global_route.odb
 
-# Detailed routing starts only where the global routes leave setup within 60 ps (9% of
-# the period) and hold within 40 ps. The ECO stage repairs what is left on the extracted wires:
-# in run r07 it took the routed top from -32.6 ps to -0.55 ps in one round.
-# Hold on the stream inputs is the loose bound: the 5% derates on a 470 ps tree at FF open a
-# 50 ps window against the mean arrival, and global routes judge the clock wires worse than
-# extraction does.
-set setup_floor -60
-set hold_floor -40
 foreach scene {ss ff} {
     if {[worst_slack $scene max] >= $setup_floor && [worst_slack $scene min] >= $hold_floor} {
         continue
