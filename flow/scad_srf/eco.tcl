@@ -19,19 +19,28 @@ set_global_routing_layer_adjustment M6-M7 0.1
 set trial [expr {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL)}]
 set congestion [expr {$trial ? "-allow_congestion" : ""}]
 
-# Extraction drops the router's patches from the database, so the final files are
-# written ahead of it, and again after each repair.
-proc write_final {} {
-    write_db $::build/6_final.odb
-    write_def $::build/6_final.def
-    write_verilog $::build/6_final.v
-    write_verilog -include_pwr_gnd $::build/6_final_pwr.v
+# Extraction drops the router's patches from the database, so each round's files are
+# written ahead of it. The round with the best setup at SS becomes the final one.
+set final_files {.odb .def .v _pwr.v}
+proc write_round {round} {
+    write_db $::build/6_round$round.odb
+    write_def $::build/6_round$round.def
+    write_verilog $::build/6_round$round.v
+    write_verilog -include_pwr_gnd $::build/6_round${round}_pwr.v
 }
-write_final
+proc keep_round {round} {
+    foreach suffix $::final_files {
+        file copy -force $::build/6_round$round$suffix $::build/6_final$suffix
+    }
+    puts "eco: the final files are those of round $round"
+}
+write_round 0
 
 set rules $::platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 report_corner_slacks {ss ff}
+set best_round 0
+set best_setup [expr {[worst_slack ss min] >= 0 && [worst_slack ff min] >= 0 ? [worst_slack ss max] : -1e9}]
 
 proc timing_fails {} {
     expr {[worst_slack ss max] < 0 || [worst_slack ss min] < 0 || [worst_slack ff min] < 0}
@@ -70,20 +79,30 @@ while {[timing_fails] && $round < $rounds} {
     set violations [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
     if {$violations > 0 && !$trial} {
-        puts "eco round $round: dropped, the final files are those of round [expr {$round - 1}]"
+        puts "eco round $round: dropped, as the router left it unclean"
         file copy -force $build/6_final_drc.rpt $build/6_final_dropped_drc.rpt
         set channel [open $build/6_final_drc.rpt w]
         close $channel
-        exit
+        break
     }
 
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
     check_placement -verbose
-    write_final
+    write_round $round
 
     extract_parasitics -ext_model_file $rules -for_timing
     report_corner_slacks {ss ff}
+    if {[worst_slack ss max] > $best_setup && [worst_slack ss min] >= 0 && [worst_slack ff min] >= 0} {
+        set best_round $round
+        set best_setup [worst_slack ss max]
+    }
+}
+keep_round $best_round
+foreach round {0 1 2 3} {
+    foreach suffix $final_files {
+        file delete $build/6_round$round$suffix
+    }
 }
 
 # reports
