@@ -28,12 +28,12 @@ global_route {*}$congestion -congestion_report_file $build/5_route_congestion.rp
 estimate_parasitics -global_routing
 report_corner_slacks {ss ff}
 
-# Detailed routing starts only where the global routes leave setup within 60 ps (9% of
-# the period) and hold within 40 ps. The ECO stage repairs what is left on the extracted wires:
-# in run r07 it took the routed top from -32.6 ps to -0.55 ps in one round.
-# Hold on the stream inputs is the loose bound: the 5% derates on a 470 ps tree at FF open a
-# 50 ps window against the mean arrival that the input budgets count from, and global routes
-# judge the clock wires worse than extraction does.
+# Repair stops once the global routes leave setup within 60 ps (9% of the period) and hold
+# within 40 ps. The ECO stage repairs what is left on the extracted wires: in run r07 it took
+# the routed top from -32.6 ps to -0.55 ps in one round. Hold on the stream inputs is the loose
+# bound: the 5% derates on a 470 ps tree at FF open a 50 ps window against the mean arrival
+# that the input budgets count from, and global routes judge the clock wires worse than
+# extraction does.
 set setup_floor -60
 set hold_floor -40
 proc within_floors {} {
@@ -66,14 +66,11 @@ report_checks -path_delay max -scenes ss -fields {slew capacitance fanout} -digi
 # checkpoint for inspection; the global routes themselves are not kept in it
 write_db $build/5_global_route.odb
 
-foreach scene {ss ff} {
-    if {[worst_slack $scene max] >= $setup_floor && [worst_slack $scene min] >= $hold_floor} {
-        continue
-    }
-    if {!$trial} {
-        error "timing at $scene is too far off after global routing to start detailed routing"
-    }
-    puts "trial: timing at $scene is too far off after global routing"
+# As in the partition, a timing miss here is reported and routing goes on, since the ECO
+# stage and the sign-off judge the routed design. Only overflow stops the run.
+if {![within_floors]} {
+    puts [format "global route misses timing: setup %.2f ps at ss, hold %.2f ps, detailed routing goes on" \
+        [worst_slack ss max] [expr {min([worst_slack ss min], [worst_slack ff min])}]]
 }
 
 # detailed route
