@@ -6,7 +6,7 @@ Scad-SRF is delivered as one hard macro, ``scad_srf``, with the six partitions p
 Placement and power
 -------------------
 
-The macro is about 993 x 441 um and routes on M1 to M7. The chip's grid reaches it on M8 and M9 from bumps at a 50 um pitch, with VDD and VSS bumps alternating. The static drop inside the macro is budgeted at 2.0% at the top and 0.4% in each partition at the workload's power, which leaves 0.6% of the 3% rail budget to the chip for 1.25 times the higher of burst and scan-shift power.
+The macro is 1,004.778 x 440.640 um and routes on M1 to M7. The chip's grid reaches it on M8 and M9 from bumps at a 50 um pitch, with VDD and VSS bumps alternating. The static drop inside the macro is budgeted at 2.0% at the top and 0.4% in each partition at the workload's power, which leaves 0.6% of the 3% rail budget to the chip for 1.25 times the higher of burst and scan-shift power.
 
 The input stream pins lie on the west edge and the output stream pins on the east edge, both on M4 around the middle of the height. AHB-Lite, TAP, scan, clock and reset pins lie on the south edge on M5, with the clocks and resets near its centre.
 
@@ -25,6 +25,12 @@ Send each patch as its base frame (frame 0, rows in order) followed by the other
 Test
 ----
 
-Scan is entered by loading the SCAN instruction through the TAP. Test mode then sends ``tck`` to every clock root and bypasses the core reset synchronizer. Hold ``tms`` low so that the TAP stays in Run-Test/Idle, drive ``scan_en`` high to shift and low to capture, and use ``scan_in[39:0]`` and ``scan_out[39:0]``. Chain 6p + c is chain c of partition p, and chains 36 to 39 are the top's own. Every chain ends on a lockup latch, so a chain's length includes it. The chain order and lengths are written by the flow for the tester.
+Scan is entered by loading the SCAN instruction through the TAP. Test mode then sends ``tck`` to every clock root and bypasses the core reset synchronizer. Hold ``tms`` low so that the TAP stays in Run-Test/Idle, drive ``scan_en`` high to shift and low to capture, and use ``scan_in[39:0]`` and ``scan_out[39:0]``. Chain 6p + c is chain c of partition p, and chains 36 to 39 are the top's own. Each partition chain ends on a lockup latch, and chain 36 has two where it passes from one clock tree to the next. A lockup latch adds no shift cycle, so a chain's length is its count of flops: 1,889 or 1,890 in the partitions and 3,845 or 3,846 at the top. Every scan flop has only an inverted output, so a chain with an odd count of flops inverts its data. ``make handoff`` writes the chain order, the lengths and polarities and the test protocol for the tester.
 
 Memory BIST is started by loading the BIST instruction with the functional clocks running. About 2,600 ``core_clk`` cycles later, the STATUS instruction shifts out six done bits and six fail bits. Loading BIST again starts a new run.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers each level's views in ``build/handoff/LEVEL``: the GDS (the top's with the partition's layout merged in), the final netlist, extracted parasitics for the slow and fast corners, the constraints of each mode as read on the final layout, the scan chain order and the test protocol. The partition's LEF and its Liberty views for the slow, typical and fast corners come with it. The views are written one corner per session, from the BIST mode's constraints without driving cells, so that the start pulse into the partition has an arc. The partitions' scan outputs carry no arc in these views, because the views are written with test mode held at 0.
+

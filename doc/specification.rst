@@ -26,6 +26,31 @@ Levels and parameters
 
 ``LANES`` (package ``srf_pkg``) is the number of weight lanes in a partition. It is 4 or 8, so that every lane owns 16/``LANES`` banks, and it is fixed after the first synthesis at the value whose partition cell count lies nearest 50,000. The partition takes ``LANES`` from the package, and the top reads the same constant for the identification register, so ``srf_part`` is instantiated without a parameter override.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 966f95c. The changes since the first synthesis came from run r06 (the readout chain along the spine), from flat timing of the final netlists (a BIST start register for each partition) and from the sign-off's crossing check (a reset bypass built of cells that case analysis can hold). A later RTL change needs a reason from a report, a review or a failing test.
+
+The outline of each level follows from the frozen netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core
+     - basis
+   * - partition
+     - 302.076 x 203.168 um (61,372 um²)
+     - 302.076 x 201.960 um (61,007 um²)
+     - 56% starting utilization of cells and macros, 3:2 (section Floorplan)
+   * - top
+     - 1,004.778 x 440.640 um (442,745 um²)
+     - 1,002.618 x 438.480 um (439,628 um²)
+     - six partition outlines in two rows of three, 12 um channels, and the west, east and south strips (section Floorplan)
+
+At the top, the partitions fill 83.8% of the core, and after routing the top's own cells fill 16.4% of the rest (run r07), so the top's outline is set by the partitions and strips rather than by a starting utilization.
+
 Data formats
 ------------
 

@@ -87,3 +87,40 @@ One row for each run that decided something, at the slow corner (SS) for setup a
      - 5% of the die
      - 21,851
      - 12,727 um²
+   * - r07
+     - top, readout chain, 12 um west strip
+     - global route, two repair rounds
+     - -43.2 ps
+     - -0.16 ns
+     - +2.5 ps
+     - 93 edges over adjusted capacity, none over tracks
+     - 
+     - 
+   * - r07
+     - top, 24 um west strip (trial)
+     - detailed route, extracted
+     - -14.8 ps
+     - -0.06 ns
+     - -4.5 ps
+     - none over tracks
+     - 0
+     - 
+   * - r07
+     - top, first routed final database (ECO round 1 kept)
+     - ECO, extracted
+     - -0.55 ps
+     - -1.3 ps
+     - +5.3 ps
+     - none over tracks
+     - 0
+     - 11,687 um² of cells
+   * - r07
+     - top, reset bypass of cells, final database (ECO round 2 of 3)
+     - ECO, extracted
+     - -14.2 ps
+     - -146.6 ps
+     - +5.4 ps
+     - none over tracks
+     - 0
+     - 11,560 um² of cells
+
