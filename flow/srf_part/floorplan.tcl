@@ -128,7 +128,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-set strap_pitch_m5 8.64
+set strap_pitch_m5 2.88
 set strap_offset_m5 2.16
 # An M6 strap with its wide-metal spacing closes two or three of the top's tracks.
 # With its lower edge 104 nm above a free track it closes only two. The offset
@@ -138,13 +138,55 @@ define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.24 -pitch $strap_pitch_m5 -offset $strap_offset_m5
+
+# Each row end beside a macro gets a strap pair of its own, because the clock
+# buffers there draw their whole current along the rail from one side. A pair
+# within 240 nm of a regular pair loses a strap in pdngen, so it is left out where
+# that regular pair lies wholly on the rail, and set 240 nm inside it elsewhere.
+proc add_end_pair {end inward} {
+    set pitch [expr {round($::strap_pitch_m5 * 1000)}]
+    set offset [expr {round($::strap_offset_m5 * 1000)}]
+    set centre [expr {$inward > 0 ? $end + 180 : $end - 540}]
+    set regular [expr {$offset + round(double($centre - $offset) / $pitch) * $pitch}]
+    if {abs($centre - $regular) < 720} {
+        if {($inward > 0 && $regular - 60 >= $end) || ($inward < 0 && $regular + 420 <= $end)} {
+            return
+        }
+        set centre [expr {$regular + $inward * 720}]
+    }
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.24 -pitch $::strap_pitch_m5 \
+        -number_of_straps 1 -offset [expr {$centre / 1000.0}]
+    lappend ::end_pairs $centre
+}
+set core [$block getCoreArea]
+set starts {}
+set stops {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [$core xMin]} {
+        lappend starts [expr {[$box xMin] - [$core xMin]}]
+    }
+    if {[$box xMax] < [$core xMax]} {
+        lappend stops [expr {[$box xMax] - [$core xMin]}]
+    }
+}
+set end_pairs {}
+foreach x [lsort -unique -integer $starts] {
+    add_end_pair $x 1
+}
+foreach x [lsort -unique -integer $stops] {
+    add_end_pair $x -1
+}
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 3.552 -pitch 7.68 -offset $strap_offset_m6 \
     -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-define_pdn_grid -macro -name memories -cells $memories -halo 1.08
+# The core straps come within 0.54 um of a macro, so that they reach the rail
+# 1.1 um below each bank.
+define_pdn_grid -macro -name memories -cells $memories -halo 0.54
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.24 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
@@ -179,7 +221,15 @@ foreach bterm [$block getBTerms] {
 proc under_strap {x} {
     set pitch [expr {int($::strap_pitch_m5 * 1000)}]
     set phase [expr {($x - int($::strap_offset_m5 * 1000)) % $pitch}]
-    expr {$phase < 600 || $phase > $pitch - 100}
+    if {$phase < 600 || $phase > $pitch - 100} {
+        return 1
+    }
+    foreach centre $::end_pairs {
+        if {$x > $centre - 100 && $x < $centre + 600} {
+            return 1
+        }
+    }
+    return 0
 }
 foreach group $groups {
     lassign $group from to names
