@@ -26,7 +26,15 @@ Three mutants survive: ``u_mbist.bist_ce`` stuck at 1 under reset in a bank wrap
 Top
 ---
 
-The top's run is in its own section of the run table once it has ended; its first attempt stopped unseen while three sign-off runs and the continuous-integration build shared the machine. Its checks of function, size, structure, equivalence and the RTL passed on the final top.
+The top's full run on the final top of run r07 had not ended when this record was written; its first attempt had stopped unseen while three sign-off runs and the continuous-integration build shared the machine. Of the checks it had reached, these passed: lock, rebuilt, design, size, structure, equivalence, bench, the RTL match, placement, coverage, gate-level simulation (24 of 24), grid, LVS, mutants and macros. Crossings failed two items::
+
+    FAIL  crossings    17 of 19 items passed
+            fail synchroniser/u_tap.bist_select*: u_tap.bist_select*: matches no crossing that an earlier entry has not taken
+            fail synchroniser/u_bist_ctrl.done_status*: u_bist_ctrl.fail_status[5] to u_bist_ctrl.u_status_sync.meta[11]:
+                 stage 1 of 2 (u_bist_ctrl.u_status_sync.meta[11]) must feed one flip-flop of its own clock and nothing else,
+                 and feeds scan_lockup_36_0, u_bist_ctrl.u_status_sync.q[11]
+
+Every mode holds BIST select by case analysis, so its entry matched nothing and was removed. The second item is a fault of the scan stitching: the tck segment of chain 36 ends on a synchronizer's first stage, whose output then also feeds the lockup latch into the next segment. The stitcher keeps such stages off the ends of chains but not off the ends of segments; the fix belongs in the stitching script and is open. Slack, electrical, clock, IR and DRC results of the top were not reached.
 
 Project checks on the final netlists
 ------------------------------------

@@ -120,11 +120,8 @@ modes = ["shift", "capture"]
 reason = "the partition views are written in the functional mode, which holds test mode at 0, so the partitions' scan outputs carry no arc to tck and count as asynchronous; the chains through the partitions are shifted in the simulation of the final netlists"
 
 # tck and core_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.bist_select*"]
-reason = "BIST select into the core, where its rising edge starts the runs"
-
+# BIST select reaches the core through a two-flop synchronizer, but every mode holds it by case analysis
+# (0 in func, 1 in bist, and one clock in the scan modes), so it is a crossing of no mode and has no entry
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist_ctrl.done_status*", "u_bist_ctrl.fail_status*"]
