@@ -357,7 +357,7 @@ Clocks, resets and modes
      - 20 ns
      - TAP, and every root in the scan modes
 
-The three clocks are asynchronous to each other. ``core_clk`` and ``hclk`` each pass a root mux (``srf_clock_mux``) that selects ``tck`` while the TAP holds test mode.
+The three clocks are asynchronous to each other. ``core_clk`` and ``hclk`` each pass a root mux (``srf_clock_mux``) that selects ``tck`` while the TAP holds test mode. The ``hclk`` mux takes ``tck`` from the output of the ``core_clk`` mux, so that in test mode the layout can tap the short bus tree off the core tree and clock the bus registers together with the core registers.
 
 .. list-table::
    :header-rows: 1

@@ -96,9 +96,11 @@ module scad_srf (
     .clk_out   (core_root)
   );
 
+  // In test mode the bus root takes tck from the core root, so that the layout can
+  // tap the bus tree off the core tree and clock both sets of registers together.
   srf_clock_mux u_hclk_mux (
     .clk_func  (hclk),
-    .clk_test  (tck),
+    .clk_test  (core_root),
     .test_mode (test_mode),
     .clk_out   (hclk_root)
   );
