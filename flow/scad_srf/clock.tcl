@@ -26,6 +26,65 @@ proc launch_arrival {inst scene} {
     mean $arrivals
 }
 
+proc get_db_iterm {name} {
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL"} {
+        error "no pin $name"
+    }
+    return $iterm
+}
+
+proc mean_register_arrival {clock scene} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {![[sta::sta_to_db_inst [$pin instance]] isBlock]} {
+            lappend arrivals [clock_arrival [get_full_name $pin] $scene]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "no register on $clock"
+    }
+    mean $arrivals
+}
+
+# In test mode the bus registers should see tck together with the core registers. The
+# bus tree below its root mux is far shorter than the core tree, so the mux's test input
+# is tapped off the core tree at the arrival that puts the bus registers at the core
+# registers' mean. In the functional modes case analysis blocks that input.
+proc tap_bus_test_clock {test_input core_root bus_input scene reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core_mean [mean_register_arrival core_clk $scene]
+    set bus_depth [expr {[mean_register_arrival hclk $scene] - [clock_arrival $bus_input $scene]}]
+    set target [expr {$core_mean - $bus_depth}]
+
+    lassign [inst_center [$test_input getInst]] mux_x mux_y
+    set best NULL
+    set best_miss 1e9
+    foreach net [clock_subtree_nets [[get_db_iterm $core_root] getNet]] {
+        set driver [net_driver $net]
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [inst_center [$driver getInst]] x y
+        if {abs($x - $mux_x) + abs($y - $mux_y) > $reach * $dbu} {
+            continue
+        }
+        set miss [expr {abs($target - [clock_arrival [iterm_name $driver] $scene])}]
+        if {$miss < $best_miss} {
+            set best $net
+            set best_miss $miss
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no core tree buffer within $reach um of [[$test_input getInst] getName]"
+    }
+    $test_input connect $best
+    estimate_parasitics -placement
+    puts [format "bus test clock: tap %s, core mean %.1f, bus depth %.1f, missed by %.1f" \
+        [$best getName] $core_mean $bus_depth $best_miss]
+}
+
 set func_sdc constraints/$::env(LEVEL)/func.sdc
 read_db $build/3_place.odb
 set_opt_config -area_per_period 20 -close_reachable 1
@@ -42,6 +101,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # every port path pays the derate on the whole tree at both ends.
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set partition_clocks [detach_macro_clocks core_clk]
+set bus_test_clock [get_db_iterm u_hclk_mux.u_mux/B1]
+$bus_test_clock disconnect
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_skew 25
 
 # partition branch
@@ -58,6 +119,7 @@ if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*v
 set insertion [lindex [split $insertion ,] 4]
 puts "partition insertion delay at ss: $insertion"
 build_macro_branch $partition_clocks $clock_buffers $insertion ss 100
+tap_bus_test_clock $bus_test_clock u_core_clock_mux.u_mux/Y u_hclk_mux.u_mux/A1 ss 100
 detailed_placement
 report_macro_leads $partition_clocks ss
 

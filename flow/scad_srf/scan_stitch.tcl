@@ -6,8 +6,8 @@
 # down its east half in bands (as in the partitions), so that no step of a chain crosses the empty
 # rows between the south strip and the spine. That order is cut into four chains of equal count;
 # where a chain changes tree, a lockup latch on the clock of the flop before stands.
-# No chain ends on a synchronizer's first stage. Each chain ends in an AND with test mode, in place
-# of the buffer that held its scan_out low.
+# No chain, and no run of one tree within a chain, ends on a synchronizer's first stage.
+# Each chain ends in an AND with test mode, in place of the buffer that held its scan_out low.
 proc tile_order {flops band tile direction} {
   set tiles [dict create]
   foreach flop $flops {
@@ -42,16 +42,17 @@ proc stitch_top_scan_chains {first_chain chains test_mode_pin south_edge} {
   set test_mode [[$block findITerm $test_mode_pin] getNet]
   set trees {tck hclk core_clk}
 
-  # all_registers follows tck through the root muxes too, so a register counts as on the tck tree
-  # only when neither root reaches it
+  # all_registers follows the clocks through the root muxes whatever the case analysis, so
+  # core_clk reaches the bus registers through the hclk root's test input, and tck reaches
+  # every register. A register counts as on the core tree only when hclk does not reach it,
+  # and as on the tck tree only when neither root does.
   set tree_of [dict create]
   foreach tree {hclk core_clk} {
     foreach cell [all_registers -clock $tree -cells] {
       set inst [sta::sta_to_db_inst $cell]
-      if {[dict exists $tree_of $inst]} {
-        error "register [$inst getName] is on both the hclk and the core_clk tree"
+      if {![dict exists $tree_of $inst]} {
+        dict set tree_of $inst $tree
       }
-      dict set tree_of $inst $tree
     }
   }
   foreach cell [all_registers -clock tck -cells] {
@@ -85,9 +86,28 @@ proc stitch_top_scan_chains {first_chain chains test_mode_pin south_edge} {
     set port_index [expr {$first_chain + $chain}]
     set order [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
 
-    # a synchronizer's first stage at the end trades places with the flop before it
-    if {[string match *.meta* [[lindex $order end] getName]]} {
-      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    # a synchronizer's first stage at the end of a tree's run trades places with the
+    # nearest flop before it on that tree that is no first stage
+    set last [expr {[llength $order] - 1}]
+    for {set index 0} {$index <= $last} {incr index} {
+      set flop [lindex $order $index]
+      set tree [dict get $tree_of $flop]
+      if {$index < $last && [dict get $tree_of [lindex $order $index+1]] eq $tree} {
+        continue
+      }
+      if {![string match *.meta* [$flop getName]]} {
+        continue
+      }
+      set other [expr {$index - 1}]
+      while {$other >= 0 && [dict get $tree_of [lindex $order $other]] eq $tree
+          && [string match *.meta* [[lindex $order $other] getName]]} {
+        incr other -1
+      }
+      if {$other < 0 || [dict get $tree_of [lindex $order $other]] ne $tree} {
+        error "chain $port_index: no flop on $tree to trade places with [$flop getName]"
+      }
+      lset order $index [lindex $order $other]
+      lset order $other $flop
     }
 
     set previous [net_of "scan_in\[$port_index\]"]
