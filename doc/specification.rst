@@ -29,7 +29,7 @@ Levels and parameters
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 966f95c. The changes since the first synthesis came from run r06 (the readout chain along the spine), from flat timing of the final netlists (a BIST start register for each partition) and from the sign-off's crossing check (a reset bypass built of cells that case analysis can hold). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 966f95c. The changes since the first synthesis came from run r06 (the readout chain along the spine), from flat timing of the final netlists (a BIST start register for each partition) and from the sign-off's crossing check (a reset bypass built of cells that case analysis can hold). A later RTL change needs a reason from a report, a review or a failing test. One has been made since the freeze, at commit 6a0f55f: flat timing of the final netlists (run r08) showed the bus registers clocked about 130 ps ahead of the core registers in the scan modes, so the ``hclk`` root mux now takes ``tck`` from the core root. The frozen RTL is that of commit 6a0f55f.
 
 The outline of each level follows from the frozen netlist:
 
@@ -358,6 +358,8 @@ Clocks, resets and modes
      - TAP, and every root in the scan modes
 
 The three clocks are asynchronous to each other. ``core_clk`` and ``hclk`` each pass a root mux (``srf_clock_mux``) that selects ``tck`` while the TAP holds test mode. The ``hclk`` mux takes ``tck`` from the output of the ``core_clk`` mux, so that in test mode the layout can tap the short bus tree off the core tree and clock the bus registers together with the core registers.
+
+At the top, the core root feeds three branches. The partitions' branch reaches the six clock pins about 165 ps after the root at SS, and the pins must lead the top's registers by the partitions' own insertion delay (360 ps at SS) for the two levels to meet. The top's register tree therefore starts behind a short chain of clock buffers at the root, which brings the lead to about 320 ps, and the partitions' registers trail the top's relays by about 40 ps, against the 30 ps that the partition port budgets allow for arrival against the mean. Flat timing of the final netlists judges the boundary. The chain is not made longer, because every port path of the top pays the 5% derates on it at both ends. The ``hclk`` mux's test input is joined to the core tree buffer whose arrival puts the bus registers at the core registers' mean arrival in test mode.
 
 .. list-table::
    :header-rows: 1

@@ -85,8 +85,57 @@ proc tap_bus_test_clock {test_input core_root bus_input scene reach} {
         [$best getName] $core_mean $bus_depth $best_miss]
 }
 
+proc mean_macro_lead {detached scene} {
+    set leads {}
+    foreach {iterm net} $detached {
+        lappend leads [expr {[launch_arrival [$iterm getInst] $scene] - [clock_arrival [iterm_name $iterm] $scene]}]
+    }
+    mean $leads
+}
+
+# The partition branch reaches its pins about 165 ps after the root at SS, so even from
+# the root it cannot lead the top's registers by the partitions' insertion. Buffers at
+# the root of the register tree then delay the top's registers, until the partition
+# registers trail the top's by the given lag at most. Every port path pays the derates
+# on these buffers at both ends, so the lag is not taken to zero.
+proc delay_register_tree {root branch_root detached insertion lag buffer scene} {
+    set block [ord::get_db_block]
+    set root_net [[get_db_iterm $root] getNet]
+    set keep [get_db_iterm $branch_root]
+    set register_root ""
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $keep} {
+            set register_root [$iterm getInst]
+        }
+    }
+    set lead [mean_macro_lead $detached $scene]
+    set count 0
+    while {$lead < $insertion - $lag && $count < 12} {
+        set net [odb::dbNet_create $block register_root_delay_$count]
+        $net setSigType CLOCK
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal] && $iterm ne $keep} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] register_root_delay_$count]
+        [$delay findITerm A] connect $root_net
+        [$delay findITerm Y] connect $net
+        $delay setLocation {*}[inst_center $register_root]
+        $delay setPlacementStatus PLACED
+        set root_net $net
+        incr count
+        estimate_parasitics -placement
+        set lead [mean_macro_lead $detached $scene]
+    }
+    puts [format "register tree: %d delay buffers, partition lead %.1f against an insertion of %.1f" \
+        $count $lead $insertion]
+}
+
 set func_sdc constraints/$::env(LEVEL)/func.sdc
 read_db $build/3_place.odb
+set_mode func
 set_opt_config -area_per_period 20 -close_reachable 1
 read_sdc $func_sdc
 free_test_inputs core_clk {scan_en scan_in[*]} {scan_in[*]}
@@ -119,15 +168,15 @@ if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(\w+\) \{\s*v
 set insertion [lindex [split $insertion ,] 4]
 puts "partition insertion delay at ss: $insertion"
 build_macro_branch $partition_clocks $clock_buffers $insertion ss 100
+delay_register_tree u_core_clock_mux.u_mux/Y macro_clock_root/A $partition_clocks $insertion 55 \
+    BUFx16f_ASAP7_75t_SL ss
 tap_bus_test_clock $bus_test_clock u_core_clock_mux.u_mux/Y u_hclk_mux.u_mux/A1 ss 100
 detailed_placement
 report_macro_leads $partition_clocks ss
 
 # port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $func_sdc
-free_test_inputs core_clk {scan_en scan_in[*]} {scan_in[*]}
-set_propagated_clock [all_clocks]
+read_functional_mode
 estimate_parasitics -placement
 report_clock_tree {ss ff}
 report_clock_skew -scenes ss -include_internal_latency
@@ -135,6 +184,11 @@ report_clock_skew -scenes ss -include_internal_latency
 # repair
 repair_design
 repair_timing -setup
+repair_timing -hold -hold_margin 5
+
+# hold in the shift mode, once the functional repair stands
+add_shift_mode
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
@@ -144,7 +198,7 @@ global_connect
 estimate_parasitics -placement
 report_design_area
 report_hold_buffers
-report_corner_slacks {ss ff}
+report_corner_slacks {ss ff shift_ss shift_ff}
 report_clock_tree {ss ff}
 report_macro_leads $partition_clocks ss
 report_macro_leads $partition_clocks ff

@@ -5,13 +5,12 @@ source $flow_dir/lib/reports.tcl
 source $flow_dir/lib/ports.tcl
 source $flow_dir/lib/eco.tcl
 
-set func_sdc constraints/$::env(LEVEL)/func.sdc
 read_db $build/5_route.odb
+set_mode func
 set_opt_config -area_per_period 20 -close_reachable 1
 set ::clock_tree_built 1
-read_sdc $func_sdc
-free_test_inputs core_clk {scan_en scan_in[*]} {scan_in[*]}
-set_propagated_clock [all_clocks]
+read_functional_mode
+add_shift_mode
 set_asap7_wire_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
@@ -38,12 +37,16 @@ write_round 0
 
 set rules $::platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
-report_corner_slacks {ss ff}
+report_corner_slacks {ss ff shift_ss shift_ff}
 set best_round 0
-set best_setup [expr {[worst_slack ss min] >= 0 && [worst_slack ff min] >= 0 ? [worst_slack ss max] : -1e9}]
+proc hold_met {} {
+    expr {[worst_slack ss min] >= 0 && [worst_slack ff min] >= 0
+          && [worst_slack shift_ss min] >= 0 && [worst_slack shift_ff min] >= 0}
+}
+set best_setup [expr {[hold_met] ? [worst_slack ss max] : -1e9}]
 
 proc timing_fails {} {
-    expr {[worst_slack ss max] < 0 || [worst_slack ss min] < 0 || [worst_slack ff min] < 0}
+    expr {[worst_slack ss max] < 0 || ![hold_met]}
 }
 
 # repair on the routed cells
@@ -92,8 +95,8 @@ while {[timing_fails] && $round < $rounds} {
     write_round $round
 
     extract_parasitics -ext_model_file $rules -for_timing
-    report_corner_slacks {ss ff}
-    if {[worst_slack ss max] > $best_setup && [worst_slack ss min] >= 0 && [worst_slack ff min] >= 0} {
+    report_corner_slacks {ss ff shift_ss shift_ff}
+    if {[worst_slack ss max] > $best_setup && [hold_met]} {
         set best_round $round
         set best_setup [worst_slack ss max]
     }

@@ -3,13 +3,11 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/reports.tcl
 source $flow_dir/lib/ports.tcl
 
-set func_sdc constraints/$::env(LEVEL)/func.sdc
 read_db $build/4_cts.odb
+set_mode func
 set_opt_config -area_per_period 20 -close_reachable 1
 set ::clock_tree_built 1
-read_sdc $func_sdc
-free_test_inputs core_clk {scan_en scan_in[*]} {scan_in[*]}
-set_propagated_clock [all_clocks]
+read_functional_mode
 set_asap7_wire_rc
 
 # global route
@@ -87,7 +85,8 @@ write_db $build/5_route.odb
 write_def $build/5_route.def
 
 # timing on the extracted wires
+add_shift_mode
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
-report_corner_slacks {ss ff}
+report_corner_slacks {ss ff shift_ss shift_ff}
 report_clock_tree {ss ff}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
