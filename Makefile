@@ -150,6 +150,22 @@ $(PART_VIEW_FILES) &: build/srf_part/views.stamp
 			flow/srf_part/abstract.tcl || exit 1; \
 	done
 
+# the top's views for hand-off, one corner a session
+TOP_VIEW_FILES = $(addprefix build/scad_srf/views/,scad_srf.lef scad_srf_ss.lib scad_srf_tt.lib scad_srf_ff.lib)
+
+build/scad_srf/views.stamp: FORCE | build/scad_srf/6_final.odb
+	@$(call stamp,build/scad_srf/6_final.odb $(wildcard flow/lib/*.tcl) flow/scad_srf/abstract.tcl \
+		$(PART_VIEW_FILES) $(wildcard constraints/scad_srf/*.sdc),$(PNR))
+
+$(TOP_VIEW_FILES) &: build/scad_srf/views.stamp
+	for corner in ss tt ff; do \
+		CORNER=$$corner LEVEL=scad_srf BUILD=build/scad_srf $(PNR) -log build/scad_srf/abstract_$$corner.log \
+			flow/scad_srf/abstract.tcl > /dev/null || { tail -5 build/scad_srf/abstract_$$corner.log; exit 1; }; \
+	done
+
+VIEW_FILES_srf_part = $(PART_VIEW_FILES)
+VIEW_FILES_scad_srf = $(TOP_VIEW_FILES)
+
 # the top's GDS, with the partition's own layout in place of its abstract
 TOP_BLOCK_FILES = build/srf_part/views/srf_part.lef build/srf_part/6_final.gds
 
@@ -167,7 +183,8 @@ HANDOFF_PARTS = chains func shift capture bist
 .PHONY: handoff
 handoff: $(LEVELS:%=handoff-%)
 
-handoff-%: build/%/6_final.gds spef
+.SECONDEXPANSION:
+handoff-%: build/%/6_final.gds spef $$(VIEW_FILES_$$*)
 	@mkdir -p $(HANDOFF)/$*
 	for part in $(HANDOFF_PARTS); do \
 		PART=$$part LEVEL=$* BUILD=build/$* OUT=$(HANDOFF)/$* $(PNR) -log $(HANDOFF)/$*/write_$$part.log \
@@ -176,5 +193,5 @@ handoff-%: build/%/6_final.gds spef
 	cp build/$*/6_final.gds $(HANDOFF)/$*/$*.gds
 	cp build/$*/6_final.v $(HANDOFF)/$*/$*.v
 	for corner in $(FLAT_CORNERS); do cp build/$*/6_final_$$corner.spef $(HANDOFF)/$*/$*_$$corner.spef || exit 1; done
-	if [ $* = srf_part ]; then cp $(PART_VIEW_FILES) $(HANDOFF)/$*/; fi
+	cp $(VIEW_FILES_$*) $(HANDOFF)/$*/
 	ls $(HANDOFF)/$*
