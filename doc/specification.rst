@@ -443,6 +443,8 @@ Every core-clock port of ``srf_part`` meets a register of the top beside the par
 
 An output of the partition meets the relay register's setup time (about 30 ps) in place of the clock-to-output, so the same total covers it. Every core-clock port (``rst_n``, ``in_*``, ``out_*``, ``status_*``, ``bist_*``) therefore has an input or output delay of 30% of the period, 206.9 ps, with a minimum of 0. This leaves the top 77 ps above its estimate and the partition 689.655 - 206.9 - 20.7 = 462 ps for its own side of each path. In ``shift`` and ``capture`` every port is timed against ``tck`` with 8 ns outside, as at the top.
 
+Every output is also held to a transition of 160 ps, half the library's limit at SS, into its 4 fF load. The top places a buffer at each partition pin, and the partition's view gives the transition at the pin, so a port net left long inside the partition shows as a slew fault at the top and nowhere in the partition's own checks.
+
 Floorplan
 ---------
 

@@ -1,5 +1,6 @@
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+set_max_transition 160 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set test [at_mean_arrival tck]
