@@ -111,7 +111,7 @@ proc delay_register_tree {root branch_root detached insertion lag buffer scene} 
     set lead [mean_macro_lead $detached $scene]
     set count 0
     while {$lead < $insertion - $lag && $count < 12} {
-        set net [odb::dbNet_create $block register_root_delay_$count]
+        set net [odb::dbNet_create $block register_tree_root_$count]
         $net setSigType CLOCK
         foreach iterm [$root_net getITerms] {
             if {[$iterm isInputSignal] && $iterm ne $keep} {
