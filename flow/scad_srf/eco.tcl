@@ -49,6 +49,14 @@ proc timing_fails {} {
     expr {[worst_slack ss max] < 0 || ![hold_met]}
 }
 
+proc router_violations {report} {
+    report_router_violations $report
+    set channel [open $report]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $violations
+}
+
 # repair on the routed cells
 # A trial layout does not route cleanly, so it gets no rounds.
 set rounds [expr {$trial ? 0 : 3}]
@@ -76,11 +84,17 @@ while {[timing_fails] && $round < $rounds} {
     global_route -end_incremental {*}$congestion
     detailed_route -output_drc $build/6_final_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
         -verbose 1
+    set violations [router_violations $build/6_final_drc.rpt]
+
+    # The router stops once its count no longer falls, which can leave a few dozen faults at
+    # the west strip's pins. A second call starts from those wires and may clear them.
+    if {$violations > 0} {
+        detailed_route -output_drc $build/6_final_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+            -verbose 1
+        set violations [router_violations $build/6_final_drc.rpt]
+    }
+
     # a round that the router leaves unclean is dropped, and the files of the round before stand
-    report_router_violations $build/6_final_drc.rpt
-    set channel [open $build/6_final_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
     if {$violations > 0 && !$trial} {
         puts "eco round $round: dropped, as the router left it unclean"
         file copy -force $build/6_final_drc.rpt $build/6_final_dropped_drc.rpt
