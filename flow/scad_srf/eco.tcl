@@ -87,11 +87,16 @@ while {[timing_fails] && $round < $rounds} {
     set violations [router_violations $build/6_final_drc.rpt]
 
     # The router stops once its count no longer falls, which can leave a few dozen faults at
-    # the west strip's pins. A second call starts from those wires and may clear them.
-    if {$violations > 0} {
+    # the west strip's pins. Each further call starts from those wires, and on the first
+    # rebuilt top the third call cleared them.
+    set calls 1
+    set last [expr {$violations + 1}]
+    while {$violations > 0 && $violations < $last && $calls < 5} {
+        set last $violations
         detailed_route -output_drc $build/6_final_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
             -verbose 1
         set violations [router_violations $build/6_final_drc.rpt]
+        incr calls
     }
 
     # a round that the router leaves unclean is dropped, and the files of the round before stand

@@ -38,7 +38,10 @@ while {![timing_met] && $round < 3} {
     global_route -start_incremental
 
     repair_design -slew_margin 20 -cap_margin 10
-    repair_timing -setup
+
+    # The database read back from the final files times up to about 4 ps worse than the
+    # repaired one in memory, so setup is repaired with a margin.
+    repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin 2
     buffer_bare_ports BUFx2_ASAP7_75t_R
 
