@@ -195,3 +195,4 @@ handoff-%: build/%/6_final.gds spef $$(VIEW_FILES_$$*)
 	for corner in $(FLAT_CORNERS); do cp build/$*/6_final_$$corner.spef $(HANDOFF)/$*/$*_$$corner.spef || exit 1; done
 	cp $(VIEW_FILES_$*) $(HANDOFF)/$*/
 	ls $(HANDOFF)/$*
+include ir.mk
