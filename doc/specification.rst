@@ -359,7 +359,7 @@ Clocks, resets and modes
 
 The three clocks are asynchronous to each other. ``core_clk`` and ``hclk`` each pass a root mux (``srf_clock_mux``) that selects ``tck`` while the TAP holds test mode. The ``hclk`` mux takes ``tck`` from the output of the ``core_clk`` mux, so that in test mode the layout can tap the short bus tree off the core tree and clock the bus registers together with the core registers.
 
-At the top, the core root feeds three branches. The partitions' branch reaches the six clock pins about 165 ps after the root at SS, and the pins must lead the top's registers by the partitions' own insertion delay (360 ps at SS) for the two levels to meet. The top's register tree therefore starts behind a short chain of clock buffers at the root, which brings the lead to about 320 ps, and the partitions' registers trail the top's relays by about 40 ps, against the 30 ps that the partition port budgets allow for arrival against the mean. Flat timing of the final netlists judges the boundary. The chain is not made longer, because every port path of the top pays the 5% derates on it at both ends. The ``hclk`` mux's test input is joined to the core tree buffer whose arrival puts the bus registers at the core registers' mean arrival in test mode.
+At the top, the core root feeds three branches. The partitions' branch reaches the six clock pins about 165 ps after the root at SS, and the pins must lead the top's registers by the partitions' own insertion delay (354 ps at SS in run r09) for the two levels to meet. The top's register tree therefore starts behind a short chain of clock buffers at the root (four in run r09), which brings the lead to 314 ps, and the partitions' registers trail the top's relays by about 40 ps, against the 30 ps that the partition port budgets allow for arrival against the mean. Flat timing of the final netlists judges the boundary. The chain is not made longer, because every port path of the top pays the 5% derates on it at both ends. The ``hclk`` mux's test input is joined to the core tree buffer whose arrival puts the bus registers at the core registers' mean arrival in test mode.
 
 .. list-table::
    :header-rows: 1

@@ -124,3 +124,39 @@ One row for each run that decided something, at the slow corner (SS) for setup a
      - 0
      - 11,560 um² of cells
 
+   * - r09
+     - top, first rebuild, shift-mode repair and delayed register tree
+     - ECO, extracted
+     - +4.6 ps
+     - 0
+     - +6.2 ps
+     - none over tracks
+     - 0
+     - 30 slew faults at partition pins
+   * - r09
+     - top, second rebuild, partition outputs held to 160 ps
+     - ECO round dropped with 78 router faults
+     - -13.5 ps
+     - -0.30 ns
+     - +3.4 ps
+     - none over tracks
+     - 0
+     - 
+   * - r09
+     - partition, final build, ECO with 5 ps setup margin
+     - ECO, extracted
+     - +3.7 ps (-2.0 ps read back)
+     - 0
+     - +9.4 ps
+     - none over tracks
+     - 0
+     - 9,713 um² of cells
+   * - r09
+     - top, final build, ECO routed again while the count falls
+     - ECO, extracted
+     - +2.0 ps
+     - 0
+     - +6.0 ps
+     - none over tracks
+     - 0
+     - 11,491 um² of cells
