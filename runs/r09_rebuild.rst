@@ -63,6 +63,22 @@ The partition's own flow check read -2.2 ps at SS on one kernel store path (``u_
      - 
      - 6,761, 4.65% of cell area
 
+Partition sign-off
+------------------
+
+``signoff run signoff/srf_part.toml`` on the final partition (commit 1d587cf) ended in ``SIGNOFF PASS srf_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, record``. Lines from the report::
+
+    PASS  slack        72 of 72 items passed, 1478 s
+    PASS  ir           2 of 2 items passed, 2677 s
+            drop/VDD: 0.26357 % (at most 0.4), 1.84 mV at u_front.u_kernel_store.g_macro[2].u_sram.u_macro
+    PASS  mutants      2 of 2 items passed, 3202 s
+            all: 90 % (at least 85), 27 of 30 caught
+    PASS  drc          3 of 3 items passed, 3232 s
+            note: the deck ran on 131 of the die's 651 windows; --seed draws others
+    PASS  faults       8 of 8 items passed, 113 s
+
+The sign-off's slack check gives +6.3 ps of setup at SS and +9.0 ps of hold, where the flow check reads -2.0 ps on the kernel store path above. An earlier run of the same command on the second build failed only its fault check, on that flow check's miss, before the miss was listed. The three surviving mutants are those of run r08: a bank's BIST enable held at 1 in reset, bit 1 of the accumulator's two-beat move count, and the kernel store's access enable held at 1. Reading the RTL, each of them appears to change nothing at the partition's ports (the first and last add only idle reads, and the two-beat move is never reached, which coverage also shows at ``srf_accum.sv`` line 519), but this is not proved and no test kills them yet. The DRC deck ran on a sample of the windows only.
+
 Flat timing of the final netlists
 ---------------------------------
 
