@@ -97,3 +97,8 @@ IR budget
     FAIL VSS: 29.675 mV over both levels, 4.2393 % of the supply (at most 3 %) at 1.25 times power
 
 The top's worst drop is at a clock leaf buffer in the east strip (``clkbuf_leaf_104__017029_`` at 957.5, 201.7 um), so the top's own grid in the strips is the first place to look. On the first rebuild, whose grids are the same, the worst top drop was 16.5 mV at a clock buffer in the channel between ``u_part4`` and ``u_part5``, and the sum was 3.16% and 3.58%: the spot moves with the clock tree's leaf buffers. The budget adds each level's worst drop although the two lie in different places. At the partitions' pins the top's drop is 4.9 mV on VDD, which with the partition's own 5.7 mV makes 10.6 mV (1.52%). The check was seen to fail on a truncated activity file and on a limit of 0.01%, and to pass with a limit of 4% on the first rebuild.
+
+Top hand-off views
+------------------
+
+The top's LEF and its Liberty views for SS, TT and FF were written from the final top, one corner a session, by ``flow/scad_srf/abstract.tcl`` run directly on each corner; ``make handoff`` itself was not run. The SS view has 381 pins. At SS the writer warned that it leaves out path exceptions given with ``-through`` or ``-to``, so the model may be tighter than the top, and the partitions' scan outputs pass no arc, as in the partition's views.
