@@ -79,6 +79,15 @@ Partition sign-off
 
 The sign-off's slack check gives +6.3 ps of setup at SS and +9.0 ps of hold, where the flow check reads -2.0 ps on the kernel store path above. An earlier run of the same command on the second build failed only its fault check, on that flow check's miss, before the miss was listed. The three surviving mutants are those of run r08: a bank's BIST enable held at 1 in reset, bit 1 of the accumulator's two-beat move count, and the kernel store's access enable held at 1. Reading the RTL, each of them appears to change nothing at the partition's ports (the first and last add only idle reads, and the two-beat move is never reached, which coverage also shows at ``srf_accum.sv`` line 519), but this is not proved and no test kills them yet. The DRC deck ran on a sample of the windows only.
 
+Top sign-off
+------------
+
+``signoff run signoff/scad_srf.toml`` on the final top (commit fdaca01) had not ended when this record was written: its DRC deck had reached about 400 of 909 windows after 45 minutes. A first full run on the same databases was stopped by mistake with an unrelated process group, and a run on the second build was stopped once that build was replaced. Of the checks the current run had reached, these passed: lock, rebuilt, size, structure, design, RTL match, equivalence, coverage, bench, gate-level simulation (24 of 24), placement, grid, mutants, LVS, crossings (18 of 18, with the crossing row gone from the pending list) and macros. A partial run of the timing checks beside it read the functional mode first::
+
+    -0.0034 Startpoint: s_axis_tdata[24] (input port clocked by core_clk) | Endpoint: u_stream_in.entry[1][24]$_DFFE_PP_
+
+The sign-off's timer gives -3.4 ps of setup at SS on 5 paths from the stream input into ``u_stream_in``'s entries, where the flow's extraction reads +2.0 ps, and +5.9 ps of hold at FF. These inputs carry the hold buffers that the FF corner asks for, so setup and hold share a narrow window at the west strip's pins. The miss stands under ``scad_srf:slack:*``. The scan modes, electrical, DRC, IR and the levels check of the top are not yet read.
+
 Flat timing of the final netlists
 ---------------------------------
 
