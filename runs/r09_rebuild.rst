@@ -82,7 +82,7 @@ The sign-off's slack check gives +6.3 ps of setup at SS and +9.0 ps of hold, whe
 Top sign-off
 ------------
 
-``signoff run signoff/scad_srf.toml`` on the final top (commit fdaca01) had not ended when this record was written: its DRC deck had reached about 400 of 909 windows after 45 minutes. A first full run on the same databases was stopped by mistake with an unrelated process group, and a run on the second build was stopped once that build was replaced. Of the checks the current run had reached, these passed: lock, rebuilt, size, structure, design, RTL match, equivalence, coverage, bench, gate-level simulation (24 of 24), placement, grid, mutants, LVS, crossings (18 of 18, with the crossing row gone from the pending list) and macros. A partial run of the timing checks beside it read the functional mode first::
+``signoff run signoff/scad_srf.toml`` on the final top (commit fdaca01) had not ended when this record was written: its DRC deck had reached about 400 of 909 windows after 45 minutes. A first full run on the same databases ended early when the process group of another run was stopped, and a run on the second build was stopped once that build was replaced. Of the checks the current run had reached, these passed: lock, rebuilt, size, structure, design, RTL match, equivalence, coverage, bench, gate-level simulation (24 of 24), placement, grid, mutants, LVS, crossings (18 of 18, with the crossing row gone from the pending list) and macros. A partial run of the timing checks beside it read the functional mode first::
 
     -0.0034 Startpoint: s_axis_tdata[24] (input port clocked by core_clk) | Endpoint: u_stream_in.entry[1][24]$_DFFE_PP_
 
