@@ -86,7 +86,7 @@ Top sign-off
 
     -0.0034 Startpoint: s_axis_tdata[24] (input port clocked by core_clk) | Endpoint: u_stream_in.entry[1][24]$_DFFE_PP_
 
-The sign-off's timer gives -3.4 ps of setup at SS on 5 paths from the stream input into ``u_stream_in``'s entries, where the flow's extraction reads +2.0 ps, and +5.9 ps of hold at FF. These inputs carry the hold buffers that the FF corner asks for, so setup and hold share a narrow window at the west strip's pins. The miss stands under ``scad_srf:slack:*``. The scan modes, electrical, DRC, IR and the levels check of the top are not yet read.
+The sign-off's timer gives -3.4 ps of setup at SS on 5 paths from the stream input into ``u_stream_in``'s entries, where the flow's extraction reads +2.0 ps, and +5.9 ps of hold at FF. These inputs carry the hold buffers that the FF corner asks for, so setup and hold share a narrow window at the west strip's pins. The miss stands under ``scad_srf:slack:*``. In the shift mode the same run reads hold of +17.9 ps at SS and +5.9 ps at FF, and +17.9 ps in the capture mode at SS, where run r08 had misses of about 100 ps. The capture mode at FF, the BIST mode, electrical, DRC, IR and the levels check of the top are not yet read.
 
 The top's mutant check passed its bars with five survivors that need better tests: 19 (BIST ``done_seen[3]`` held at 1), 96 (the parser's ``head_valid`` inverted in ``drop_stray``), 108 and 111 (kernel store macro enables held at 1) and 109 (a bank's reset inverted into ``weight_track``).
 
