@@ -7,7 +7,6 @@ source $flow_dir/lib/eco.tcl
 read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
-free_test_inputs core_clk {scan_en scan_in[*] bist_start} {scan_in[*]}
 set_dont_use $dont_use
 set_asap7_wire_rc
 set_propagated_clock [all_clocks]
@@ -25,25 +24,43 @@ proc write_final {} {
 }
 write_final
 
+# Setup is judged and repaired with the scan and BIST inputs held as the func constraints
+# hold them, as the sign-off does. With them free, the timer read the worst kernel store
+# path 8 ps faster, and the ECO left it failing. Hold is judged and repaired with them
+# free, so that the shift paths count.
+set test_inputs {scan_en scan_in[*] bist_start}
+proc hold_test_inputs {} {
+    set_case_analysis 0 [get_ports $::test_inputs]
+}
+proc eco_timing_met {} {
+    report_corner_slacks {ss ff}
+    set setup [worst_slack ss max]
+    free_test_inputs core_clk $::test_inputs {scan_in[*]}
+    set hold [expr {min([worst_slack ss min], [worst_slack ff min])}]
+    puts [format "eco: setup %.2f ps with the test inputs held, hold %.2f ps with them free" $setup $hold]
+    hold_test_inputs
+    expr {$setup >= 0 && $hold >= 0}
+}
+
 set rules $::platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
-report_corner_slacks {ss ff}
 
 # repair of what still fails, on the routed cells
 set round 0
-while {![timing_met] && $round < 3} {
+while {![eco_timing_met] && $round < 3} {
     incr round
     set before [cell_snapshot]
     remove_fillers
     global_route -start_incremental
 
+    free_test_inputs core_clk $test_inputs {scan_in[*]}
     repair_design -slew_margin 20 -cap_margin 10
-
-    # The database read back from the final files times up to about 4 ps worse than the
-    # repaired one in memory, so setup is repaired with a margin.
+    hold_test_inputs
     repair_timing -setup -setup_margin 5
+    free_test_inputs core_clk $test_inputs {scan_in[*]}
     repair_timing -hold -hold_margin 2
     buffer_bare_ports BUFx2_ASAP7_75t_R
+    hold_test_inputs
 
     # only new, resized and reconnected cells move, so the others keep their wires
     lock_cells $before
@@ -66,8 +83,8 @@ while {![timing_met] && $round < 3} {
     write_final
 
     extract_parasitics -ext_model_file $rules -for_timing
-    report_corner_slacks {ss ff}
 }
+eco_timing_met
 
 # reports
 report_design_area
