@@ -45,8 +45,11 @@ proc hold_met {} {
 }
 set best_setup [expr {[hold_met] ? [worst_slack ss max] : -1e9}]
 
+# The sign-off's timer read the stream input paths 5.4 ps worse than the flow did (run r09),
+# so rounds go on until setup keeps a margin.
+set setup_target 6.0
 proc timing_fails {} {
-    expr {[worst_slack ss max] < 0 || ![hold_met]}
+    expr {[worst_slack ss max] < $::setup_target || ![hold_met]}
 }
 
 proc router_violations {report} {
@@ -68,7 +71,7 @@ while {[timing_fails] && $round < $rounds} {
     global_route -start_incremental
 
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin [expr {$setup_target + 2}]
     repair_timing -hold -hold_margin 2
 
     # only new, resized and reconnected cells move, so the others keep their wires
