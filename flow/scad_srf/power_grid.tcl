@@ -29,7 +29,10 @@ set m8_offset [expr {fmod($bump_y0 - 1.25 - $core_y + 10 * $strap_pitch, $strap_
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -starts_with POWER -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0 -extend_to_core_ring
+# The top's own cells draw their current along the M1 and M2 rails to the nearest via stack,
+# and in the strips that run set most of the drop. Narrow m7 straps at half the pitch of wide
+# ones halve the run for the same metal and about the same blocked tracks below.
+add_pdn_stripe -grid top -layer M7 -starts_with POWER -width 0.288 -spacing 0.416 -pitch 5.4 -offset 2.0 -extend_to_core_ring
 add_pdn_stripe -grid top -layer M8 -starts_with POWER -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -starts_with POWER -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
