@@ -477,4 +477,4 @@ The top's die is 1,004.778 x 440.640 um: a 24 um west strip, three partitions wi
 Power
 -----
 
-The top's grid is an M8 and M9 mesh fed from bumps at a 50 um pitch, with M7 straps down to the partitions' M6 pins and the top's rails. The partition grid has M1 and M2 rails and M5 and M6 straps, with M5 straps over each macro joined to its M4 supply pins. The rails carry most of the drop, so the M5 straps stand every 2.88 um, a strap pair closes each row end beside a macro, and the core straps come within 0.54 um of the macros to reach the rail below each bank. Static IR drop must stay within 3% per rail at 1.25 times the higher of burst and scan-shift power. The drop is linear in the current, so at the workload's power the levels share 2.4%: 0.4% inside the partition and 2.0% at the top. Each SRAM counts as 4.0 mW (256x128) or 2.0 mW (256x64).
+The top's grid is an M8 and M9 mesh fed from bumps at a 50 um pitch, with M7 straps down to the partitions' M6 pins and the top's rails. The top's own cells sit in the strips and channels, and their current runs along the M1 and M2 rails to the nearest M7 strap, so the M7 straps are 0.288 um wide and stand every 5.4 um for each net, which gives each partition a feed point every 5.4 um along each of its M6 straps. The partition grid has M1 and M2 rails and M5 and M6 straps, with M5 straps over each macro joined to its M4 supply pins. The rails carry most of the drop, so the M5 straps stand every 2.88 um, a strap pair closes each row end beside a macro, and the core straps come within 0.54 um of the macros to reach the rail below each bank. Static IR drop must stay within 3% per rail at 1.25 times the higher of burst and scan-shift power. The drop is linear in the current, so at the workload's power the levels share 2.4%: 0.4% inside the partition and 2.0% at the top. Each SRAM counts as 4.0 mW (256x128) or 2.0 mW (256x64).
