@@ -152,12 +152,7 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set partition_clocks [detach_macro_clocks core_clk]
 set bus_test_clock [get_db_iterm u_hclk_mux.u_mux/B1]
 $bus_test_clock disconnect
-# A branch of the tree once ran 180 um of wire from one buffer along the west strip. Wire
-# delay hardly scales between the corners, so the stream input registers there were 95 ps
-# late against the mean arrival at FF and 52 ps early at SS, which left their input paths no
-# window for both hold and setup. No stage of the tree now spans more than 60 um.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_skew 25 \
-    -distance_between_buffers 60
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -max_skew 25
 
 # partition branch
 # The partitions' registers should see the clock with the top's relay registers, so
