@@ -158,10 +158,16 @@ set collect_low [expr {$spine_y - 50}]
 set collect_high [expr {$spine_y + 50}]
 set collect_x [expr {$east_x + 16}]
 
+# the stream input is held to the mouth of the spine. spread over the whole strip, the placer drew
+# its error flags 170 um south towards the bus registers, and the clock tree reached them on the
+# branch of the registers at the mouth, which made that branch's wire set its delay
+set stream_low [expr {$spine_y - 40}]
+set stream_high [expr {$spine_y + 40}]
+
 # the BIST done and fail registers stay free, so that each stands beside its partition, and so does
 # the reset synchronizer, which then finds the middle of its loads
 set strips [list \
-  [strip_region west_strip [list [list $margin $margin $west_x $top]] {u_stream_in.*}] \
+  [strip_region west_strip [list [list $margin $stream_low $west_x $stream_high]] {u_stream_in.*}] \
   [strip_region collect_strip [list [list $east_x $collect_low $collect_x $collect_high]] \
     {u_collect.beat_* u_collect.select*}] \
   [strip_region east_strip [list \
