@@ -86,8 +86,10 @@ module scad_srf_tb;
   localparam logic [31:0] IDCODE = 32'h1535_2001;
 
   // clocks
+  // core_edges_left stops the core clock low after that many rising edges, and -1 lets it run
   int core_high_ps;
   int core_low_ps;
+  int core_edges_left = -1;
   real period_ns = 0.689655;
 
   initial begin
@@ -97,7 +99,12 @@ module scad_srf_tb;
     core_high_ps = period_ps / 2;
     core_low_ps = period_ps - core_high_ps;
     forever begin
-      #(core_low_ps * 1ps) core_clk = 1;
+      #(core_low_ps * 1ps);
+      if (core_edges_left != 0) begin
+        core_clk = 1;
+        if (core_edges_left > 0)
+          core_edges_left--;
+      end
       #(core_high_ps * 1ps) core_clk = 0;
     end
   end
@@ -604,6 +611,25 @@ module scad_srf_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
+  // core clock held, stepped and let run
+  task automatic hold_core();
+    core_edges_left = 0;
+    if (core_clk)
+      @(negedge core_clk);
+  endtask
+
+  task automatic step_core(int edges);
+    if (edges > 0) begin
+      core_edges_left = edges;
+      wait (core_edges_left == 0);
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic run_core();
+    core_edges_left = -1;
+  endtask
+
   // TAP master: tms and tdi change on the falling edge, tdo is sampled on the rising edge
   task automatic tap_step(bit mode, bit data_in, output bit data_out, output bit enable);
     @(negedge tck);
@@ -983,6 +1009,7 @@ module scad_srf_tb;
         plan.add(p, ending(build_segment(p, 8 + $urandom_range(0, 7), 0, $urandom_range(64, 127),
                                          $urandom_range(64, 127), 1, 1, picture[p])));
     drain("segments");
+
   endtask
 
   task automatic run_errors();
@@ -1088,6 +1115,7 @@ module scad_srf_tb;
     plan_patch(0, 2, 1);
     drain("base cycles");
   endtask
+
 
   int next_part = 0;
 
@@ -1408,6 +1436,61 @@ module scad_srf_tb;
     end
   endtask
 
+  // BIST runs with the core clock held between TAP reads
+  task automatic read_bist_status(output logic [11:0] status);
+    logic [63:0] value;
+    tap_data(12, 64'h0, value);
+    status = value[11:0];
+  endtask
+
+  task automatic start_held_bist(int edges);
+    hold_core();
+    tap_instruction(IR_BIST);
+    step_core(64);
+    tap_instruction(IR_STATUS);
+    step_core(edges - 64);
+  endtask
+
+  // every done bit rises in the same core cycle, one cycle after its fail bit. the march alone
+  // takes 2,560 cycles, so the reads start there.
+  task automatic step_bist_end(logic [5:0] faulty);
+    logic [11:0] status;
+    int first_fail [PARTITIONS];
+    int first_done [PARTITIONS];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      first_fail[p] = -1;
+      first_done[p] = -1;
+    end
+    start_held_bist(2560);
+    status = '0;
+    for (int step = 0; step < 100 && status[5:0] != 6'h3f; step++) begin
+      if (step > 0)
+        step_core(1);
+      read_bist_status(status);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (status[6 + p] && first_fail[p] < 0)
+          first_fail[p] = step;
+        if (status[p] && first_done[p] < 0)
+          first_done[p] = step;
+      end
+    end
+    run_core();
+    for (int p = 0; p < PARTITIONS; p++)
+      $display("stepped BIST from cycle 2560: partition %0d fail seen at step %0d, done at %0d", p, first_fail[p],
+               first_done[p]);
+    if (status[11:6] !== faulty)
+      fail($sformatf("stepped BIST fail %b with faults in partitions %b", status[11:6], faulty));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (first_done[p] < 1 || first_done[p] != first_done[0])
+        fail($sformatf("stepped BIST: partition %0d done at step %0d, partition 0 at %0d", p, first_done[p],
+                       first_done[0]));
+      if (faulty[p] && first_fail[p] != first_done[p] - 1)
+        fail($sformatf("stepped BIST: partition %0d fail at step %0d, done at %0d", p, first_fail[p],
+                       first_done[p]));
+    end
+    wait_core(600);
+  endtask
+
   task automatic run_bist();
     string fault;
     logic [5:0] faulty;
@@ -1454,6 +1537,7 @@ module scad_srf_tb;
       fail($sformatf("BIST fail %b with faults in partitions %b", value[11:6], faulty));
     wait_hclk(40);
     expect_register(STATUS, 32'h013fffff, 32'h01000000, "STATUS after BIST");
+    step_bist_end(faulty);
 
     after = 0;
     for (int p = PARTITIONS - 1; p >= 0 && after < 2; p--)
