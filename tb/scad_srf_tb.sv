@@ -1010,6 +1010,24 @@ module scad_srf_tb;
                                          $urandom_range(64, 127), 1, 1, picture[p])));
     drain("segments");
 
+    // base rows on every partition, each segment followed by a header alone, so that an ingress
+    // runs empty both behind a data beat and behind a header
+    user_noise = 0;
+    partial_percent = 0;
+    gap_percent = 0;
+    ready_percent = 100;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int rows;
+      picture[p] = new();
+      for (int row = 0; row < WINDOW; row += rows) begin
+        rows = segment_rows(WINDOW - row);
+        plan.add(p, build_segment(p, 0, row, random_align(), random_align(), 0, rows * MONO_ROW_BEATS,
+                                  picture[p]));
+        plan.add(p, build_segment(p, 0, row + rows, random_align(), random_align(), 0, 0, picture[p]));
+      end
+      plan_end(p, picture[p]);
+    end
+    drain("headers alone");
   endtask
 
   task automatic run_errors();
