@@ -497,6 +497,8 @@ module scad_srf_tb;
     end
   end
 
+  longint first_beat_cycle [PARTITIONS];
+
   function automatic void check_output_beat();
     int part;
     if (expected == null) begin
@@ -507,6 +509,7 @@ module scad_srf_tb;
         fail($sformatf("patch of partition %0d that the model does not expect", part));
       expected = model.finished[part].pop_front();
       output_index = 0;
+      first_beat_cycle[part] = core_cycle;
     end
     if (m_axis_tuser !== 3'(expected.part))
       fail($sformatf("m_axis_tuser %0d in a patch of partition %0d", m_axis_tuser, expected.part));
@@ -778,6 +781,13 @@ module scad_srf_tb;
       plan_frame(part, 1 + (f - 1) % 7, picture, random_align(), random_align());
     for (int f = 0; f < color_frames; f++)
       plan_frame(part, 8 + f % 8, picture, random_align(), random_align());
+    return picture;
+  endfunction
+
+  function automatic scene plan_body_aligned(int part, int align_x, int align_y);
+    scene picture;
+    picture = new();
+    plan_base(part, picture, align_x, align_y);
     return picture;
   endfunction
 
@@ -1132,8 +1142,41 @@ module scad_srf_tb;
       fail($sformatf("base frame took %0d cycles", cycles));
     plan_patch(0, 2, 1);
     drain("base cycles");
+    check_partition_cycles();
   endtask
 
+  // the input relays and readout stages of every partition add up to four, so the same base frame
+  // takes the same cycles through each. its last row lands below the grid, where the last samples
+  // reach no bank.
+  task automatic check_partition_cycles();
+    longint start [PARTITIONS];
+    longint cycles [PARTITIONS];
+    int align_x;
+    int align_y;
+    align_x = random_align();
+    align_y = $urandom_range(0, 127);
+    for (int part = 0; part < PARTITIONS; part++) begin
+      // the last beats of the patch before wait in the link until their partition has room
+      while (!stream_idle())
+        @(posedge core_clk);
+      wait_core(256);
+
+      // same phase of the sample slot
+      while (core_cycle % 4 != 0)
+        @(posedge core_clk);
+      start[part] = core_cycle;
+      plan_end(part, plan_body_aligned(part, align_x, align_y));
+    end
+    drain("partition cycles");
+    for (int part = 0; part < PARTITIONS; part++)
+      cycles[part] = first_beat_cycle[part] - start[part];
+    $display("first output beat of a base frame after %0d, %0d, %0d, %0d, %0d and %0d cycles", cycles[0], cycles[1],
+             cycles[2], cycles[3], cycles[4], cycles[5]);
+    for (int part = 1; part < PARTITIONS; part++)
+      if (cycles[part] != cycles[0])
+        fail($sformatf("base frame of partition %0d out after %0d cycles, of partition 0 after %0d", part,
+                       cycles[part], cycles[0]));
+  endtask
 
   int next_part = 0;
 
