@@ -470,7 +470,7 @@ The outline follows from the synthesized netlist. At ``LANES`` = 4 the partition
 
 A column pair is two 16.72 um columns with an 18 um channel between their pin edges. The channel of a bank follows ``LANES``, so that each channel holds the read-modify-write units of its four banks and the lanes that own them. The partition's M6 tracks lie at y = 0.080 and 0.144 um plus multiples of 0.192 um, and the top's at 0.016 um plus multiples of 0.192 um, so the partition origin must lie on a 0.192 um grid in y in both orientations.
 
-The top places the partitions in two rows of three, the north row unmirrored and the south row mirrored about the x axis, so that all port edges face one east-west channel. Channels between partitions are at most 12 um wide. The stream input and dispatch lie in a west strip, collection, normalizer and stream output in an east strip, and the registers, TAP and BIST control in a south strip with the AHB-Lite, TAP, scan and clock pins. The top routes on M1 to M7, over the partitions on the reserved M6 tracks and on M7, and its links carry relay registers across the channel.
+The top places the partitions in two rows of three, the north row unmirrored and the south row mirrored about the x axis, so that all port edges face one east-west channel. Channels between partitions are at most 12 um wide. The stream input and dispatch lie in a west strip, collection, normalizer and stream output in an east strip, and the registers, TAP and BIST control in a south strip with the AHB-Lite, TAP, scan and clock pins. Every stream input register stands within 40 um of the spine's axis, so that one short branch of the clock tree serves them all. The top routes on M1 to M7, over the partitions on the reserved M6 tracks and on M7, and its links carry relay registers across the channel.
 
 The top's die is 1,004.778 x 440.640 um: a 24 um west strip, three partitions with two channels of 11.988 um, a 48 um east strip and a 20 um south strip, with the 12 um spine between the rows. The column pitch is a multiple of 0.432 um, which keeps the partition pins on the top's M5 tracks. The spine alone holds about 460 usable horizontal tracks. Six readout links of 256 bits each would put about 1,500 wires across the cut between the middle and east columns, which overflowed global routing (run r06). The readout therefore runs as one 256-bit chain along the spine with a node at the east end of each column. The node of column c holds the beat of partition c or c + 3 while that partition is served by the collector, and otherwise passes on the node to its west. The collector serves one partition at a time, so the chain carries exactly the beats that six separate links would, with the same latency of three, two and one stages for the west, middle and east columns. The dispatch links still run separately, about 400 wires where they leave the west strip, falling to none at the east end. With a 12 um west strip, global routing crowded these wires and the clock tree at the mouth of the spine, which left the registers there about 40 ps late against the mean clock arrival and cost setup on the first relays (run r07). The 24 um strip gives the stream input, the relays' first stages and their clock leaves room beside the mouth.
 
