@@ -160,3 +160,48 @@ One row for each run that decided something, at the slow corner (SS) for setup a
      - none over tracks
      - 0
      - 11,491 um² of cells
+   * - r10
+     - top, rebuild of commit b135616 on a new machine
+     - ECO, extracted
+     - +4.3 ps
+     - 0
+     - +4.0 ps
+     - none over tracks
+     - 0
+     - 11,667 um² of cells
+   * - r10
+     - partition, ECO with the test inputs held for setup
+     - ECO, extracted
+     - +4.0 ps (the same read back)
+     - 0
+     - +9.4 ps
+     - none over tracks
+     - 0
+     - 9,714 um² of cells
+   * - r10
+     - top, M7 straps every 5.4 um
+     - ECO, no round kept since hold missed in each
+     - -1.3 ps (last round)
+     - -1.9 ps
+     - -25.4 ps on 132 stream input endpoints
+     - none over tracks
+     - 0
+     - 
+   * - r10
+     - top, tree stages bounded to 60 um
+     - ECO, extracted
+     - -85.8 ps
+     - -11.5 ns
+     - +3.0 ps
+     - none over tracks
+     - 0
+     - 
+   * - r10
+     - top, final build, stream input held to the spine's mouth
+     - ECO, extracted
+     - +1.3 ps
+     - 0
+     - +5.4 ps
+     - none over tracks
+     - 0
+     - 11,872 um² of cells
