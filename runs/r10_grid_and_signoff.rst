@@ -121,11 +121,11 @@ Top sign-off
     FAIL  slack        90 of 91 items passed, 6677 s
             fail pending/*: nothing fails under the pending row scad_srf:slack:*: remove the row
 
-Setup and hold are met in every mode at SS, TT and FF. The worst setup is +0.5 ps at SS, in the functional and BIST modes, on a path from ``s_axis_tdata[9]``, and the worst hold is +5.3 ps at FF. The slack check failed only because the pending row of run r09 still stood, so the row is removed. The IR check's VDD solve reads 1.81% against the top's 2.0% at the sign-off's own power (739 mW).
+Setup and hold are met in every mode at SS, TT and FF. The worst setup is +0.5 ps at SS, in the functional and BIST modes, on a path from ``s_axis_tdata[9]``, and the worst hold is +5.3 ps at FF. The slack check failed only because the pending row of run r09 still stood, so the row is removed. The IR check passes, with 1.81% on VDD and 1.78% on VSS against the top's 2.0% at the sign-off's own power (739 mW).
 
 The electrical check found 32 inputs, the AHB-Lite address among them, that meet logic with no buffer between. The top's flow never puts a cell on its ports, where the partition's ECO does (``buffer_bare_ports``). This stands pending as ``scad_srf:electrical:port_buffers``, and the fix is that step in the top's ECO.
 
-When this record was written, the run was still in its constraint audits, and the IR check's VSS solve, routing, levels and fault checks had not yet reported.
+When this record was written, the run was still in its constraint audits, and its routing, levels and fault checks had not yet reported.
 
 Testbench
 ---------
