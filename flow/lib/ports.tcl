@@ -27,8 +27,9 @@ proc buffer_bare_ports {buffer} {
         if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
             continue
         }
+        # an input that no cell reads does not switch anything, and gets no buffer
         set iterms [$net getITerms]
-        if {[llength $iterms] == 1 && [buffer_like [lindex $iterms 0]]} {
+        if {[llength $iterms] == 0 || ([llength $iterms] == 1 && [buffer_like [lindex $iterms 0]])} {
             continue
         }
         insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name port_buffer

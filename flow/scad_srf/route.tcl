@@ -50,6 +50,11 @@ foreach round {1 2 3 4} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup
     repair_timing -hold -hold_margin 5
+    # Ports that hold repair left bare get a buffer of their own here. Given before the
+    # tree, as in the partition, it came to stand behind the hold chains of the stream
+    # inputs and cost their setup 30 to 40 ps at SS, which three ECO rounds did not win
+    # back (-15.7 ps).
+    buffer_bare_ports BUFx2_ASAP7_75t_R
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/5_route_congestion.rpt
 
