@@ -127,6 +127,25 @@ build/%/6_final.stamp: FORCE | build/%/5_route.odb
 build/%/6_final.odb build/%/6_final.def build/%/6_final.v: build/%/6_final.stamp
 	LEVEL=$* BUILD=build/$* $(PNR) -log build/$*/6_final.log flow/$*/eco.tcl
 
+# At the top the ECO's result goes through a Vt recovery: SLVT cells with setup to spare
+# take their LVT twins, which needs no new wire. One session chooses them on extracted
+# wires, and a second makes the swaps on the ECO's database.
+TOP_COMMON = $(wildcard flow/lib/*.tcl) flow/scad_srf/setup.tcl
+TOP_SDC = $(wildcard constraints/scad_srf/*.sdc)
+
+build/scad_srf/6_eco.stamp: FORCE | build/scad_srf/5_route.odb
+	@$(call stamp,build/scad_srf/5_route.odb $(TOP_COMMON) flow/scad_srf/eco.tcl $(TOP_SDC),$(PNR))
+
+build/scad_srf/6_eco.odb build/scad_srf/6_eco.def build/scad_srf/6_eco.v &: build/scad_srf/6_eco.stamp
+	LEVEL=scad_srf BUILD=build/scad_srf $(PNR) -log build/scad_srf/6_eco.log flow/scad_srf/eco.tcl
+
+build/scad_srf/6_final.stamp: FORCE | build/scad_srf/6_eco.odb
+	@$(call stamp,build/scad_srf/6_eco.odb $(TOP_COMMON) flow/scad_srf/vt_swap.tcl $(TOP_SDC),$(PNR))
+
+build/scad_srf/6_final.odb build/scad_srf/6_final.def build/scad_srf/6_final.v &: build/scad_srf/6_final.stamp
+	PHASE=choose LEVEL=scad_srf BUILD=build/scad_srf $(PNR) -log build/scad_srf/6_vt_choose.log flow/scad_srf/vt_swap.tcl
+	PHASE=apply LEVEL=scad_srf BUILD=build/scad_srf $(PNR) -log build/scad_srf/6_final.log flow/scad_srf/vt_swap.tcl
+
 build/%/6_final.gds.stamp: FORCE | build/%/6_final.def
 	@$(call stamp,build/$*/6_final.def scripts/stream_gds.py,$(KLAYOUT_PYTHON))
 
@@ -196,3 +215,4 @@ handoff-%: build/%/6_final.gds spef $$(VIEW_FILES_$$*)
 	cp $(VIEW_FILES_$*) $(HANDOFF)/$*/
 	ls $(HANDOFF)/$*
 include ir.mk
+

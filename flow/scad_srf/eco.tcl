@@ -19,7 +19,8 @@ set trial [expr {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL)}]
 set congestion [expr {$trial ? "-allow_congestion" : ""}]
 
 # Extraction drops the router's patches from the database, so each round's files are
-# written ahead of it. The round with the best setup at SS becomes the final one.
+# written ahead of it. The round with the best setup at SS becomes the ECO's result, which
+# the Vt recovery stage then turns into the final files.
 set final_files {.odb .def .v _pwr.v}
 proc write_round {round} {
     write_db $::build/6_round$round.odb
@@ -29,9 +30,9 @@ proc write_round {round} {
 }
 proc keep_round {round} {
     foreach suffix $::final_files {
-        file copy -force $::build/6_round$round$suffix $::build/6_final$suffix
+        file copy -force $::build/6_round$round$suffix $::build/6_eco$suffix
     }
-    puts "eco: the final files are those of round $round"
+    puts "eco: the ECO's files are those of round $round"
 }
 write_round 0
 
@@ -73,6 +74,7 @@ while {[timing_fails] && $round < $rounds} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin [expr {$setup_target + 2}]
     repair_timing -hold -hold_margin 2
+    buffer_bare_ports BUFx2_ASAP7_75t_R
 
     # only new, resized and reconnected cells move, so the others keep their wires
     lock_cells $before
