@@ -216,3 +216,22 @@ handoff-%: build/%/6_final.gds spef $$(VIEW_FILES_$$*)
 	ls $(HANDOFF)/$*
 include ir.mk
 
+# The full sign-off from a clean checkout: both levels to GDS and their views, the sign-off
+# command on the partition and then on the top (each into build/signoff/LEVEL, where the
+# top's check of its levels finds the partition's run), and then the project's own checks
+# of what the command does not measure. Every step runs; the target fails if any failed.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_STEPS = $(LEVELS:%=signoff-run-%) $(LEVELS:%=check-flow-%) $(LEVELS:%=check-floorplan-%) \
+	flat-timing $(LEVELS:%=scan-sim-%) bist-sim xcheck ir-budget
+
+.PHONY: signoff
+signoff: gds views
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"
+
+signoff-run-%:
+	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS)
