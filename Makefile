@@ -12,9 +12,11 @@ RTL_scad_srf := $(call design_files,scad_srf)
 RESETS_srf_part = rst_n
 RESETS_scad_srf = core_rst_n hresetn trst_n
 
-# the top takes the partition as a black box, with its timing view once the partition has one
+# The top takes the partition as a black box with its slow timing view, so the partition
+# is built and its views written before the top is synthesized. (Taken only where the view
+# existed, a clean build synthesized the top without it and the next call again with it.)
 BLACKBOXES_scad_srf = srf_part
-BLOCK_LIBS_scad_srf = $(wildcard build/srf_part/views/srf_part_ss.lib)
+BLOCK_LIBS_scad_srf = build/srf_part/views/srf_part_ss.lib
 
 .PHONY: all synth floorplan place cts route final gds early bench xcheck check FORCE
 .SECONDARY:
@@ -39,6 +41,8 @@ stamp = mkdir -p $(@D) && { echo '$(2)'; sha256sum $(1); } > $@.new && \
 
 build/%/synth.stamp: FORCE
 	@$(call stamp,$(RTL_$*) tools/synth.tcl constraints/derates.sdc $(wildcard constraints/$*/*.sdc) $(BLOCK_LIBS_$*),$(SYNTH) $(RESETS_$*) $(BLACKBOXES_$*))
+
+build/scad_srf/synth.stamp: $(BLOCK_LIBS_scad_srf)
 
 build/%/synth.v: build/%/synth.stamp
 	RESETS='$(RESETS_$*)' BLACKBOXES='$(BLACKBOXES_$*)' BLOCK_LIBS='$(BLOCK_LIBS_$*)' $(SYNTH) $* $@ $(RTL_$*) > build/$*/synth.log 2>&1 \
