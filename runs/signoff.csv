@@ -3,15 +3,15 @@ srf_part,bench_base_cycles,5553
 srf_part,bench_burst_msps,1579.1
 srf_part,bench_engine_lanes,24
 srf_part,bench_engine_msps,2181
-srf_part,cell_area_um2,9712.9
+srf_part,cell_area_um2,9713.5
 srf_part,core_area_um2,61007.3
 srf_part,die_area_um2,61372.2
 srf_part,excepted_endpoints,0
 srf_part,exceptions,11
 srf_part,hold_slack_ns,0.008995
 srf_part,period_ns,0.689655
-srf_part,power_mw,114.248
-srf_part,setup_slack_ns,0.006325
+srf_part,power_mw,114.247
+srf_part,setup_slack_ns,0.005646
 srf_part,synth_cells,51182
 srf_part,timed_endpoints,102396
-srf_part,wire_length_um,903503
+srf_part,wire_length_um,903328
