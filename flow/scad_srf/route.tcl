@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/clock.tcl
 source $flow_dir/lib/reports.tcl
 source $flow_dir/lib/ports.tcl
 
