@@ -128,8 +128,10 @@ build/%/5_route.odb: build/%/5_route.stamp
 build/%/6_final.stamp: FORCE | build/%/5_route.odb
 	@$(call stamp,build/$*/5_route.odb $(FLOW_COMMON) flow/$*/eco.tcl $(wildcard constraints/$*/*.sdc),$(PNR))
 
-build/%/6_final.odb build/%/6_final.def build/%/6_final.v: build/%/6_final.stamp
-	LEVEL=$* BUILD=build/$* $(PNR) -log build/$*/6_final.log flow/$*/eco.tcl
+# An explicit group: as a pattern rule with three targets, make ran the ECO again whenever one
+# call asked for two of its files (the GDS for the .def, then the views for the .odb).
+build/srf_part/6_final.odb build/srf_part/6_final.def build/srf_part/6_final.v &: build/srf_part/6_final.stamp
+	LEVEL=srf_part BUILD=build/srf_part $(PNR) -log build/srf_part/6_final.log flow/srf_part/eco.tcl
 
 # At the top the ECO's result goes through a Vt recovery: SLVT cells with setup to spare
 # take their LVT twins, which needs no new wire. One session chooses them on extracted
