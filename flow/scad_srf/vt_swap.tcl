@@ -1,9 +1,10 @@
-# Vt recovery on the routed top: SLVT cells with setup to spare take their LVT twin.
+# Vt changes on the routed top: cells on paths with little setup take their SLVT twin where
+# hold allows (raise), and then SLVT cells with setup to spare take their LVT twin (recovery).
 # The twins share the footprint and the pins, so no wire changes and no routing is redone.
 #
-# PHASE=choose reads the ECO's database with extracted parasitics, swaps in batches from
-# the cell with the most setup slack down, keeps a batch only while no scene's worst slack
-# falls, and writes the list of swaps. PHASE=apply reads the ECO's database afresh, makes
+# PHASE=choose reads the ECO's database with extracted parasitics, makes the raise, then
+# swaps in batches from the cell with the most setup slack down, keeps a batch only while
+# no scene's worst slack falls, and writes the list of swaps. PHASE=apply reads the ECO's database afresh, makes
 # those swaps and writes the final files. Extraction drops the router's patches from the
 # database, so the session that extracts writes no layout.
 source [file join [file dirname [info script]] setup.tcl]
@@ -125,8 +126,97 @@ proc slacks_kept {before} {
     return 1
 }
 report_corner_slacks $scenes
-set before [scene_slacks]
 report_share "before"
+
+# Vt raise: the sign-off's timer read a stream input path 2.4 ps worse than this flow's
+# extraction (run r11: -0.37 ps against +2.0 ps), so cells on paths with less than
+# raise_target of setup take their SLVT twin, where every path through them keeps
+# raise_hold of hold. A pass is kept only while no scene's worst hold falls.
+set raise_target 5.0
+set raise_hold 12.0
+proc slvt_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin]} {
+        return NULL
+    }
+    [ord::get_db] findMaster $twin
+}
+proc off_clock_outputs {inst} {
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            return {}
+        }
+        if {[$iterm isOutputSignal]} {
+            lappend outputs [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $outputs
+}
+proc worst_pin_slack {pins property} {
+    set worst 1e9
+    foreach pin $pins {
+        set value [get_property [get_pins $pin] $property]
+        if {$value ne "" && $value < $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+proc holds_kept {before} {
+    foreach scene $::scenes {
+        if {[worst_slack $scene min] < [dict get $before $scene min] - 1e-3} {
+            return 0
+        }
+    }
+    return 1
+}
+set raised {}
+set start [scene_slacks]
+foreach pass {1 2 3 4} {
+    set batch_cells {}
+    foreach inst [$block getInsts] {
+        if {![standard_cell $inst] || [slvt_master $inst] eq "NULL"} {
+            continue
+        }
+        set outputs [off_clock_outputs $inst]
+        if {![llength $outputs]} {
+            continue
+        }
+        if {[worst_pin_slack $outputs slack_max] < $raise_target
+                && [worst_pin_slack $outputs slack_min] >= $raise_hold} {
+            lappend batch_cells $inst
+        }
+    }
+    if {![llength $batch_cells]} {
+        break
+    }
+    set undo {}
+    foreach inst $batch_cells {
+        lappend undo $inst [$inst getMaster]
+        swap_to $inst [slvt_master $inst]
+    }
+    if {![holds_kept $start]} {
+        foreach {inst master} $undo {
+            swap_to $inst $master
+        }
+        puts "vt raise: pass $pass with [llength $batch_cells] cells taken back, as it cost hold"
+        break
+    }
+    foreach inst $batch_cells {
+        lappend raised [list [$inst getName] [[$inst getMaster] getName]]
+    }
+    puts [format "vt raise: pass %d, %d cells to SLVT, setup at ss %.2f ps" $pass [llength $batch_cells] \
+        [worst_slack ss max]]
+}
+report_corner_slacks $scenes
+report_share "after [llength $raised] raises"
+
+set before [scene_slacks]
 
 # Candidates: SLVT cells off the clock network with an LVT twin, by their worst setup slack
 # over every scene (the slack property takes the worst of the loaded scenes).
@@ -209,7 +299,7 @@ if {[llength $swapped] < $needed} {
 }
 
 set channel [open $swaps_file w]
-foreach entry $swapped {
+foreach entry [concat $raised $swapped] {
     puts $channel $entry
 }
 close $channel
