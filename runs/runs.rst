@@ -205,3 +205,39 @@ One row for each run that decided something, at the slow corner (SS) for setup a
      - none over tracks
      - 0
      - 11,872 um² of cells
+   * - r11
+     - partition, rebuild of commit d630f39 on a new machine
+     - ECO, extracted
+     - +4.0 ps (sign-off +5.6 ps)
+     - 0
+     - +9.4 ps (sign-off +9.0 ps)
+     - none over tracks
+     - 0
+     - 9,714 um² of cells
+   * - r11
+     - top, port buffers ahead of the clock tree (not committed)
+     - ECO, extracted
+     - -15.7 ps on 8 stream input endpoints
+     - -67.2 ps
+     - +3.3 ps
+     - none over tracks
+     - 0
+     - 
+   * - r11
+     - top, build of commit d630f39: port buffers after hold repair, Vt recovery to 27.00% SLVT
+     - Vt recovery after the ECO, extracted
+     - +2.0 ps (sign-off -0.37 ps on one stream input path)
+     - 0
+     - +5.4 ps
+     - none over tracks
+     - 0
+     - 11,875 um² of cells
+   * - r11
+     - top, final build: Vt raise of the paths under 5 ps, then recovery to 27.00% SLVT
+     - Vt stage after the ECO, extracted
+     - +5.0 ps (sign-off +3.8 ps)
+     - 0
+     - +5.4 ps (sign-off +5.3 ps)
+     - none over tracks
+     - 0
+     - 11,875 um² of cells
