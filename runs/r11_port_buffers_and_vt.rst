@@ -143,7 +143,7 @@ The flow check on the final database reads setup +5.0 ps at SS, hold +5.4 ps at 
     PASS  slack        90 of 90 items passed, 2671 s
     SIGNOFF PARTIAL scad_srf (not signed off): 1 passed; not run: lock, design, bench, ...
 
-Its worst setup is +3.8 ps at SS in the functional and BIST modes, and its worst hold +5.3 ps at FF in every mode. The stream input path that missed by 0.37 ps now has 3.8 ps in hand by the sign-off's timer.
+Its worst setup is +3.8 ps at SS in the functional and BIST modes, and its worst hold +5.3 ps at FF in every mode. The stream input path that missed by 0.37 ps now has 3.8 ps in hand by the sign-off's timer. A second run of the slack check with ``--record`` passed alike (90 of 90) and renewed the top's slack figures in ``runs/signoff.csv``, so its setup slack is that of the final build.
 
 Not done
 --------

@@ -13,7 +13,7 @@ scad_srf,hold_slack_ns,0.005261
 scad_srf,max_delays_ns,12.6897
 scad_srf,period_ns,0.689655
 scad_srf,power_mw,738.614
-scad_srf,setup_slack_ns,-0.000366
+scad_srf,setup_slack_ns,0.003793
 scad_srf,synth_cells,56033
 scad_srf,timed_endpoints,125456
 scad_srf,wire_length_um,781772
