@@ -167,7 +167,7 @@ views: $(PART_VIEW_FILES)
 
 build/srf_part/views.stamp: FORCE | build/srf_part/6_final.odb
 	@$(call stamp,build/srf_part/6_final.odb $(wildcard flow/lib/*.tcl) flow/srf_part/setup.tcl \
-		flow/srf_part/abstract.tcl $(wildcard constraints/srf_part/*.sdc),$(PNR))
+		flow/srf_part/abstract.tcl $(wildcard constraints/srf_part/*.sdc) constraints/views/srf_part.sdc,$(PNR))
 
 $(PART_VIEW_FILES) &: build/srf_part/views.stamp
 	for corner in ss tt ff; do \

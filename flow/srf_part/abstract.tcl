@@ -36,9 +36,9 @@ set views $build/views
 file mkdir $views
 set sdc $views/${level}_views.sdc
 set channel [open $sdc w]
-# the BIST mode's constraints are the functional ones with bist_start free, so the views give the
-# top an arc for the start pulse in every mode
-puts -nonewline $channel [sdc_without_drivers constraints/$level/bist.sdc]
+# the views' own constraints hold no pin by case analysis, so the views give the top an arc
+# for every port that some mode uses: the start pulse, and the scan ports in the scan modes
+puts -nonewline $channel [sdc_without_drivers constraints/views/$level.sdc]
 close $channel
 read_sdc $sdc
 
