@@ -256,6 +256,41 @@ module scad_srf_scan_tb;
     .scan_out(scan_out)
   );
 
+  // Until the SCAN instruction is updated, test mode is 0 and each partition's AND gate must hold
+  // its scan outputs at 0, whatever its lockup latches hold (X, since nothing resets them). The
+  // top's functional and BIST constraints take this as a case on the partitions' scan_out pins.
+  // +ungate_part=N forces the net at partition N's test mode pin high (with every partition on that
+  // net), to show that the check fails.
+  bit gated = 1;
+  int gated_checks = 0;
+  int gated_errors = 0;
+  int ungated_part = -1;
+
+  initial begin
+    if ($value$plusargs("ungate_part=%d", ungated_part)) begin
+      case (ungated_part)
+        0: force dut.u_part0.test_mode = 1'b1;
+        1: force dut.u_part1.test_mode = 1'b1;
+        2: force dut.u_part2.test_mode = 1'b1;
+        3: force dut.u_part3.test_mode = 1'b1;
+        4: force dut.u_part4.test_mode = 1'b1;
+        5: force dut.u_part5.test_mode = 1'b1;
+        default: $fatal(1, "SCAN FAIL: no partition %0d", ungated_part);
+      endcase
+    end
+  end
+
+  always @(negedge tck) begin
+    if (gated && $realtime > 0) begin
+      gated_checks++;
+      if (scan_out[35:0] !== 36'h0) begin
+        gated_errors++;
+        if (gated_errors == 1)
+          $error("partition scan outputs %b while test mode is 0", scan_out[35:0]);
+      end
+    end
+  end
+
   // TAP master as in the functional testbench: tms and tdi change on the falling edge
   task automatic tap_step(bit mode, bit data_in);
     @(negedge tck);
@@ -277,6 +312,14 @@ module scad_srf_scan_tb;
     tap_step(0, 0);
     for (int i = 0; i < 4; i++)
       tap_step(i == 3, IR_SCAN[i]);
+    // Exit1-IR: the instruction is updated in the next state, so the check ends here
+    gated = 0;
+    if (gated_checks == 0 || gated_errors > 0) begin
+      $display("gated scan outputs: FAIL, %0d of %0d samples not 0", gated_errors, gated_checks);
+      $display("SCAN FAIL");
+      $finish;
+    end
+    $display("gated scan outputs: PASS, 0 in %0d samples while test mode is 0", gated_checks);
     tap_step(1, 0);
     tap_step(0, 0);
     ready = 1;

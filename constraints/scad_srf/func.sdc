@@ -10,6 +10,9 @@ set_case_analysis 1 [get_pins {u_tap.bist_select*/QN}]
 set_case_analysis 0 [get_ports scan_en]
 # scan_in is read only while scan_en is high, so it is held to keep the unselected scan paths out of this mode
 set_case_analysis 0 [get_ports {scan_in[*]}]
+# each partition ANDs its scan outputs with test mode, so they are 0 while test mode is 0; the
+# partitions' views carry no cell function to pass that constant on, so it is set on their pins
+set_case_analysis 0 [get_pins {u_part*/scan_out[*]}]
 
 source constraints/scad_srf/ports.sdc
 source constraints/scad_srf/crossings.sdc
