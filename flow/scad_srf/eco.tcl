@@ -61,6 +61,66 @@ proc router_violations {report} {
     return $violations
 }
 
+# Hold repair sees every scene at once, and where the modes' clock arrivals differ it can leave
+# a chain longer than any scene needs: on run r12's top, thirteen hold buffers stood on a stream
+# input path that missed setup at SS by 5.5 ps while it kept 59 ps of hold at FF. On each path
+# that misses the setup target, hold buffers (named hold*) are taken out one at a time, in path
+# order, while the worst hold slack through the buffer's output over all loaded scenes is at
+# least the margin plus the most that one buffer can delay (bound). The slacks are read afresh
+# after each removal, but the joined net has no parasitics until it is routed again, so a path
+# gives up at most two buffers a round; it stops sooner once its setup meets the target. The
+# round's routed and extracted result is kept only if hold is met in every scene.
+proc hold_buffers_on_path {path} {
+    set buffers {}
+    foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        if {[regexp {^(hold[0-9]+)/Y$} $name -> inst]} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+
+proc trim_hold_chains {scene target margin bound} {
+    set block [ord::get_db_block]
+    set removed 0
+    set paths [find_timing_paths -path_delay max -scenes $scene -slack_max $target \
+                   -group_path_count 1000 -endpoint_path_count 1]
+    set endpoints [lmap path $paths {get_property $path endpoint}]
+    foreach endpoint $endpoints {
+        set path [find_timing_paths -path_delay max -scenes $scene -to $endpoint]
+        if {$path eq "" || [get_property $path slack] >= $target} {
+            continue
+        }
+        set taken 0
+        foreach name [hold_buffers_on_path $path] {
+            if {$taken >= 2} {
+                break
+            }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set output [get_pins $name/Y]
+            if {[get_property $output slack_max] >= $target} {
+                break
+            }
+            set hold [get_property $output slack_min]
+            if {$hold eq "" || $hold < $margin + $bound} {
+                continue
+            }
+            remove_buffers $name
+            incr removed
+            incr taken
+            set now [find_timing_paths -path_delay max -scenes $scene -to $endpoint]
+            puts [format "eco: %s off the path to %s (hold through it %.2f ps; setup now %.2f)" \
+                $name [get_full_name $endpoint] $hold [get_property $now slack]]
+        }
+    }
+    puts "eco: $removed hold buffers taken off paths under $target ps of setup at $scene"
+    return $removed
+}
+
 # repair on the routed cells
 # A trial layout does not route cleanly, so it gets no rounds.
 set rounds [expr {$trial ? 0 : 3}]
@@ -71,6 +131,7 @@ while {[timing_fails] && $round < $rounds} {
     remove_fillers
     global_route -start_incremental
 
+    trim_hold_chains ss $setup_target 10.0 25.0
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin [expr {$setup_target + 2}]
     repair_timing -hold -hold_margin 2
