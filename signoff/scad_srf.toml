@@ -112,13 +112,6 @@ scheme = "qualified"
 from = ["u_ahb_regs.phase_snapshot*", "u_ahb_regs.patches_snapshot*", "u_ahb_regs.samples_snapshot*", "u_ahb_regs.error_snapshot*"]
 reason = "status words, held from the acknowledge until the next synchronized request"
 
-# scan outputs of the partitions
-[[crossing]]
-scheme = "other"
-from = ["u_part*.scan_out"]
-modes = ["shift", "capture"]
-reason = "the partition views are written in the functional mode, which holds test mode at 0, so the partitions' scan outputs carry no arc to tck and count as asynchronous; the chains through the partitions are shifted in the simulation of the final netlists"
-
 # tck and core_clk
 # BIST select reaches the core through a two-flop synchronizer, but every mode holds it by case analysis
 # (0 in func, 1 in bist, and one clock in the scan modes), so it is a crossing of no mode and has no entry
