@@ -32,5 +32,5 @@ Memory BIST is started by loading the BIST instruction with the functional clock
 Hand-off views
 --------------
 
-``make handoff`` gathers each level's views in ``build/handoff/LEVEL``: the GDS (the top's with the partition's layout merged in), the final netlist, extracted parasitics for the slow and fast corners, the constraints of each mode as read on the final layout, the scan chain order and the test protocol. The partition's LEF and its Liberty views for the slow, typical and fast corners come with it. The views are written one corner per session, from constraints of their own that hold no pin by case analysis and set no driving cell, so that every port that some mode uses has an arc: the start pulse, and the scan ports (``scan_in`` and ``scan_en`` to the flops, ``core_clk`` and ``test_mode`` to ``scan_out``). The scan arcs differ from the functional ones only there; the functional arcs are the same as those of views written from the BIST mode's constraints. Since a view carries no cell function, it cannot show that a partition's scan outputs are 0 while test mode is 0: the top's functional and BIST constraints set that case on the partitions' ``scan_out`` pins, and the top's scan simulation checks it on the final netlists.
+``make handoff`` gathers each level's views in ``build/handoff/LEVEL``: the GDS (the top's with the partition's layout merged in), the final netlist, extracted parasitics for the slow and fast corners, the constraints of each mode as read on the final layout, the scan chain order and the test protocol. The partition's LEF and its Liberty views for the slow, typical and fast corners come with it. The views are written one corner per session, from constraints of their own that hold no pin by case analysis and set no driving cell, so that every port that some mode uses has an arc: the start pulse, and the scan ports (``scan_in`` and ``scan_en`` to the flops, ``core_clk`` and ``test_mode`` to ``scan_out``). Written so, the views only add these scan arcs: every functional arc is the same as in views written from the BIST mode's constraints (compared arc by arc at SS and FF in run r12). Since a view carries no cell function, it cannot show that a partition's scan outputs are 0 while test mode is 0: the top's functional and BIST constraints set that case on the partitions' ``scan_out`` pins, and the top's scan simulation checks it on the final netlists.
 

@@ -241,3 +241,21 @@ One row for each run that decided something, at the slow corner (SS) for setup a
      - none over tracks
      - 0
      - 11,875 um² of cells
+   * - r12
+     - top with the partition's scan views, ECO as in run r11
+     - ECO (three rounds) and Vt stage, extracted
+     - -5.5 ps (one stream input path with 13 hold buffers)
+     - -5.5 ps
+     - +5.8 ps
+     - none over tracks
+     - 0
+     - 
+   * - r12
+     - top with the partition's scan views, ECO that takes surplus hold buffers off setup-critical paths
+     - ECO (one round), extracted; full sign-off
+     - +7.0 ps (sign-off +8.2 ps)
+     - 0
+     - +5.8 ps (sign-off +5.7 ps)
+     - none over tracks
+     - 0
+     - 11,897 um² of cells
