@@ -80,7 +80,7 @@ Own checks of the final build
     PASS VDD: 14.176 mV over both levels, 2.0251 % of the supply (at most 3 %) at 1.25 times power
     PASS VSS: 16.198 mV over both levels, 2.3140 % of the supply (at most 3 %) at 1.25 times power
 
-The early sign-off of the top (``--early`` on the placed DEF, as CI runs it) passes constrained 33 of 33, exceptions and sdc. eqcheck proves the top's synthesized and final netlists equal to the RTL.
+The early sign-off of the top (``--early`` on the placed DEF, as CI runs it) passes constrained 33 of 33, exceptions and sdc. The equivalence check (``make equivalence-scad_srf``) proves the top's synthesized and final netlists equal to the RTL.
 
 Top sign-off
 ------------
