@@ -78,7 +78,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# 4.35 G samples/s over 48 lanes
 [[goal]]
 figure = "engine_msps_per_lane"
 value = "bench_engine_msps / bench_engine_lanes"
-min = 89.7
+min = 90.6
+
+# six partition outlines, channels of 12 um at most, and the west, east and south strips
+[[goal]]
+figure = "die_area_um2"
+max = 442800

@@ -20,3 +20,8 @@ name = "core_clk"
 modes = ["func", "bist"]
 period_ns = 0.6897
 uncertainty_ns = [0.008, 0.0207]
+
+# outline at 56% starting utilization of the frozen netlist, on whole sites and rows
+[[goal]]
+figure = "die_area_um2"
+max = 61400
