@@ -496,12 +496,46 @@ file mkdir $reports
 set report $reports/${level}_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set channel [open $report]
-set warnings [regexp -all -inline -line {^Warning: There (?:are|is) \d+ .*$} [read $channel]]
+set lines [split [read $channel] \n]
 close $channel
+
+# An input port that drives nothing has an arrival from its input delay and no fanout, so
+# the timer ends a path of no length on the port itself and lists the port as an
+# unconstrained endpoint. Only such ports are set apart, and every other entry fails.
+set warnings {}
+set unloaded {}
+set heading ""
+foreach line $lines {
+    if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> heading]} {
+        if {$heading ne "unconstrained endpoints"} {
+            lappend warnings [string trim $line]
+        }
+        continue
+    }
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {$heading eq "unconstrained endpoints" && [regexp {^\s+(\S+)$} $line -> name]} {
+        set port [get_ports -quiet $name]
+        set bterm [$block findBTerm $name]
+        if {$port ne "" && [get_property $port direction] eq "input" && $bterm ne "NULL"
+                && [llength [[$bterm getNet] getITerms]] == 0 && [llength [[$bterm getNet] getBTerms]] == 1} {
+            lappend unloaded $name
+        } else {
+            lappend warnings "unconstrained endpoint $name"
+        }
+        continue
+    }
+    lappend warnings "unparsed line '[string trim $line]'"
+}
 if {[llength $warnings] == 0} {
-    result PASS endpoints "none unconstrained or unclocked"
+    set figure "none unconstrained or unclocked"
+    if {[llength $unloaded] > 0} {
+        append figure ", [llength $unloaded] input ports that drive nothing listed by the timer as their own endpoints"
+    }
+    result PASS endpoints $figure
 } else {
-    result FAIL endpoints "[join $warnings {, }] (list in [file tail $report])"
+    result FAIL endpoints "[join [lrange $warnings 0 4] {, }][expr {[llength $warnings] > 5 ? " and [expr {[llength $warnings] - 5}] more" : ""}] (list in [file tail $report])"
 }
 
 # sdc patterns that match nothing
