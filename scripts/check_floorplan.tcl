@@ -337,6 +337,64 @@ if {$level eq "srf_part"} {
         result FAIL kernels "kernel columns not found"
     }
 
+    # lane output registers to the pin edges of their own banks
+    set lane_reach 150
+    set package [open rtl/srf_pkg.sv]
+    set lanes [expr {[regexp {LANES\s*=\s*(\d+)} [read $package] -> count] ? $count : 0}]
+    close $package
+    set edges [dict create]
+    foreach inst $banks {
+        if {[regexp {g_bank\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> bank]} {
+            set box [$inst getBBox]
+            set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+            dict set edges $bank [list $x [$box yMin] [$box yMax]]
+        }
+    }
+    set farthest [dict create]
+    if {$lanes > 0 && [dict size $edges] == 16} {
+        foreach inst [$block getInsts] {
+            set name [string map {\\ ""} [$inst getName]]
+            if {![regexp {^u_accum\.g_lane\[(\d+)\]\.u_lane\.(add_|weight_addr)} $name -> lane]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set worst [expr {[dict exists $farthest $lane] ? [lindex [dict get $farthest $lane] 0] : -1}]
+            for {set bank $lane} {$bank < 16} {incr bank $lanes} {
+                lassign [dict get $edges $bank] edge bottom top
+                set distance [expr {abs($x - $edge) + max(0, $bottom - $y, $y - $top)}]
+                if {$distance > $worst} {
+                    set worst $distance
+                    dict set farthest $lane [list $distance $name $bank]
+                }
+            }
+        }
+    }
+    set reaches {}
+    set over {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        if {![dict exists $farthest $lane]} {
+            break
+        }
+        lassign [dict get $farthest $lane] distance name bank
+        lappend reaches [um $distance]
+        if {$distance > $lane_reach * $dbu} {
+            lappend over "$name [um $distance] um from bank $bank"
+        }
+    }
+    if {$lanes == 0} {
+        result FAIL lanes "LANES not found in rtl/srf_pkg.sv"
+    } elseif {[dict size $edges] != 16} {
+        result FAIL lanes "[dict size $edges] bank macros found by name, wanted 16"
+    } elseif {[llength $reaches] != $lanes} {
+        result FAIL lanes "output registers found for [dict size $farthest] of $lanes lanes"
+    } elseif {[llength $over] > 0} {
+        result FAIL lanes "beyond $lane_reach um in [llength $over] of $lanes lanes, first: [lindex $over 0]"
+    } else {
+        result PASS lanes "output registers at most [join $reaches /] um from their banks' pin edges (lanes 0 to [expr {$lanes - 1}]), allowed $lane_reach um"
+    }
+
     check_pins $block pins * south M5
     check_layers $block M6
 
