@@ -63,13 +63,16 @@ proc router_violations {report} {
 
 # Hold repair sees every scene at once, and where the modes' clock arrivals differ it can leave
 # a chain longer than any scene needs: on run r12's top, thirteen hold buffers stood on a stream
-# input path that missed setup at SS by 5.5 ps while it kept 59 ps of hold at FF. On each path
-# that misses the setup target, hold buffers (named hold*) are taken out one at a time, in path
-# order, while the worst hold slack through the buffer's output over all loaded scenes is at
-# least the margin plus the most that one buffer can delay (bound). The slacks are read afresh
-# after each removal, but the joined net has no parasitics until it is routed again, so a path
-# gives up at most two buffers a round; it stops sooner once its setup meets the target. The
-# round's routed and extracted result is kept only if hold is met in every scene.
+# input path that missed setup at SS by 5.5 ps while it kept 59 ps of hold at FF. The input
+# delays count from a register at the mean clock arrival, which shares no path with the capturing
+# register's clock that could win back the derate, so these paths need about 57 ps of hold delay
+# at FF in the functional and the scan modes alike, and the repair before routing left some 30 ps
+# more. On each path within the trim window of the setup target, hold buffers (named hold*) are
+# taken out one at a time, in path order, while in every loaded scene the hold slack through the
+# buffer, less the buffer's own delay there, keeps the margin. The slacks are read afresh after
+# each removal. The joined net has no parasitics until it is routed again, so its driver is read
+# faster than it will be, which only lowers the hold slack that the next buffer sees. The round's
+# routed and extracted result is kept only if hold is met in every scene.
 proc hold_buffers_on_path {path} {
     set buffers {}
     foreach point [get_property $path points] {
@@ -81,43 +84,62 @@ proc hold_buffers_on_path {path} {
     return $buffers
 }
 
-proc trim_hold_chains {scene target margin bound} {
+# hold slack through a buffer less its own delay, the least over the scenes
+proc hold_left_without {name scenes} {
+    set least ""
+    foreach scene $scenes {
+        set path [find_timing_paths -path_delay min -scenes $scene -through [get_pins $name/Y]]
+        if {$path eq ""} {
+            continue
+        }
+        set input ""
+        set output ""
+        foreach point [get_property $path points] {
+            set pin [get_full_name [get_property $point pin]]
+            if {$pin eq "$name/A"} {
+                set input [get_property $point arrival]
+            } elseif {$pin eq "$name/Y"} {
+                set output [get_property $point arrival]
+            }
+        }
+        if {$input eq "" || $output eq ""} {
+            return ""
+        }
+        set left [expr {[get_property $path slack] - ($output - $input)}]
+        if {$least eq "" || $left < $least} {
+            set least $left
+        }
+    }
+    return $least
+}
+
+proc trim_hold_chains {scene target window margin scenes} {
     set block [ord::get_db_block]
     set removed 0
-    set paths [find_timing_paths -path_delay max -scenes $scene -slack_max $target \
-                   -group_path_count 1000 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay max -scenes $scene -slack_max [expr {$target + $window}] \
+                   -group_path_count 2000 -endpoint_path_count 1]
     set endpoints [lmap path $paths {get_property $path endpoint}]
     foreach endpoint $endpoints {
         set path [find_timing_paths -path_delay max -scenes $scene -to $endpoint]
-        if {$path eq "" || [get_property $path slack] >= $target} {
+        if {$path eq "" || [get_property $path slack] >= $target + $window} {
             continue
         }
-        set taken 0
         foreach name [hold_buffers_on_path $path] {
-            if {$taken >= 2} {
-                break
-            }
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
+            if {[$block findInst $name] eq "NULL"} {
                 continue
             }
-            set output [get_pins $name/Y]
-            if {[get_property $output slack_max] >= $target} {
+            set left [hold_left_without $name $scenes]
+            if {$left eq "" || $left < $margin} {
                 break
-            }
-            set hold [get_property $output slack_min]
-            if {$hold eq "" || $hold < $margin + $bound} {
-                continue
             }
             remove_buffers $name
             incr removed
-            incr taken
             set now [find_timing_paths -path_delay max -scenes $scene -to $endpoint]
-            puts [format "eco: %s off the path to %s (hold through it %.2f ps; setup now %.2f)" \
-                $name [get_full_name $endpoint] $hold [get_property $now slack]]
+            puts [format "eco: %s off the path to %s (hold left without it %.2f ps; setup now %.2f)" \
+                $name [get_full_name $endpoint] $left [get_property $now slack]]
         }
     }
-    puts "eco: $removed hold buffers taken off paths under $target ps of setup at $scene"
+    puts "eco: $removed hold buffers taken off paths within $window ps of the $target ps setup target at $scene"
     return $removed
 }
 
@@ -131,7 +153,7 @@ while {[timing_fails] && $round < $rounds} {
     remove_fillers
     global_route -start_incremental
 
-    trim_hold_chains ss $setup_target 10.0 25.0
+    trim_hold_chains ss $setup_target 60.0 5.0 {ss ff shift_ss shift_ff}
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin [expr {$setup_target + 2}]
     repair_timing -hold -hold_margin 2
