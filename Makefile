@@ -107,6 +107,7 @@ FORCE:
 include ci.mk
 include sims.mk
 include flat.mk
+include views.mk
 
 # clock tree, routing, repair and hand-off
 LATER_SCRIPTS += flow/$*/clock.tcl flow/$*/route.tcl flow/$*/eco.tcl
@@ -202,14 +203,30 @@ build/scad_srf/6_final.gds: build/scad_srf/6_final.gds.stamp
 		> build/scad_srf/6_final_gds.log 2>&1 || { tail -5 build/scad_srf/6_final_gds.log; exit 1; }
 
 # hand-off views of each level: GDS, LEF, Liberty, netlist, parasitics, constraints by mode and scan chain order
-HANDOFF = build/handoff
-HANDOFF_PARTS = chains func shift capture bist
+HANDOFF ?= build/handoff
+HANDOFF_PARTS = func shift capture bist protocol
+
+# Each level's chain order, from its final database, which is no prerequisite so that the layout is
+# never made from here. The top's chains run on through the partition's, from its chain file.
+HANDOFF_PART_CHAINS = $(HANDOFF)/srf_part/srf_part_scan_chains.txt
+
+define chain_rule
+$(HANDOFF)/$(1)/chains.stamp: FORCE $(if $(filter scad_srf,$(1)),$(HANDOFF_PART_CHAINS))
+	@$$(call stamp,build/$(1)/6_final.odb scripts/write_handoff.tcl \
+		$(if $(filter scad_srf,$(1)),build/srf_part/views/srf_part.lef $(HANDOFF_PART_CHAINS)),$(PNR))
+
+$(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(HANDOFF)/$(1)/chains.stamp
+	PART=chains LEVEL=$(1) BUILD=build/$(1) OUT=$(HANDOFF)/$(1) PART_CHAINS=$(HANDOFF_PART_CHAINS) \
+		$(PNR) -log $(HANDOFF)/$(1)/write_chains.log scripts/write_handoff.tcl > /dev/null \
+		|| { tail -5 $(HANDOFF)/$(1)/write_chains.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call chain_rule,$(level))))
 
 .PHONY: handoff
 handoff: $(LEVELS:%=handoff-%)
 
 .SECONDEXPANSION:
-handoff-%: build/%/6_final.gds spef $$(VIEW_FILES_$$*)
+handoff-%: build/%/6_final.gds spef $$(VIEW_FILES_$$*) $(HANDOFF)/$$*/$$*_scan_chains.txt
 	@mkdir -p $(HANDOFF)/$*
 	for part in $(HANDOFF_PARTS); do \
 		PART=$$part LEVEL=$* BUILD=build/$* OUT=$(HANDOFF)/$* $(PNR) -log $(HANDOFF)/$*/write_$$part.log \
@@ -222,22 +239,56 @@ handoff-%: build/%/6_final.gds spef $$(VIEW_FILES_$$*)
 	ls $(HANDOFF)/$*
 include ir.mk
 
-# The full sign-off from a clean checkout: both levels to GDS and their views, the sign-off
-# command on the partition and then on the top (each into build/signoff/LEVEL, where the
-# top's check of its levels finds the partition's run), and then the project's own checks
-# of what the command does not measure. Every step runs; the target fails if any failed.
+# The full sign-off from a clean checkout. The partition is built first, with its views. Its
+# sign-off then runs beside the top's layout, which needs only those views and its GDS, and the
+# top's sign-off and the project's own checks (of what the command does not measure) start once
+# the top's layout stands. The top's check of its levels is among the last that its run makes,
+# and reads the partition's finished run. Each step logs to build/signoff/logs; every step runs,
+# and the target fails if any failed.
 SIGNOFF_JOBS ?= 12
-SIGNOFF_STEPS = $(LEVELS:%=signoff-run-%) $(LEVELS:%=check-flow-%) $(LEVELS:%=check-floorplan-%) \
-	flat-timing $(LEVELS:%=scan-sim-%) bist-sim xcheck ir-budget
+SIGNOFF_JOBS_srf_part ?= 5
+SIGNOFF_JOBS_scad_srf ?= 7
+SIGNOFF_LOGS = build/signoff/logs
+OWN_CHECKS = $(LEVELS:%=check-flow-%) $(LEVELS:%=check-floorplan-%) flat-timing $(LEVELS:%=scan-sim-%) \
+	bist-sim xcheck ir-budget
+TOP_LAYOUT = build/scad_srf/6_final.gds $(TOP_VIEW_FILES)
 
-.PHONY: signoff
-signoff: gds views
+.PHONY: signoff top-layout own-checks
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory build/srf_part/6_final.gds $(PART_VIEW_FILES) || { echo "make signoff: FAIL: partition layout"; exit 1; }
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	$(MAKE) --no-print-directory signoff-run-srf_part SIGNOFF_JOBS=$(SIGNOFF_JOBS_srf_part) \
+		> $(SIGNOFF_LOGS)/signoff-run-srf_part.log 2>&1 & part=$$!; \
+	if $(MAKE) --no-print-directory top-layout; then \
+		$(MAKE) --no-print-directory signoff-run-scad_srf SIGNOFF_JOBS=$(SIGNOFF_JOBS_scad_srf) \
+			> $(SIGNOFF_LOGS)/signoff-run-scad_srf.log 2>&1 & top=$$!; \
+		$(MAKE) --no-print-directory own-checks THREADS=3 > $(SIGNOFF_LOGS)/own-checks.log 2>&1 \
+			|| failed="$$failed own-checks"; \
+		wait $$top || failed="$$failed signoff-run-scad_srf"; \
+	else \
+		failed="$$failed top-layout"; \
+	fi; \
+	wait $$part || failed="$$failed signoff-run-srf_part"; \
+	for log in $(SIGNOFF_LOGS)/signoff-run-srf_part.log $(SIGNOFF_LOGS)/signoff-run-scad_srf.log $(SIGNOFF_LOGS)/own-checks.log; do \
+		test -f $$log && grep -E '^SIGNOFF |^== |: (PASS|FAIL)' $$log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 
+top-layout: $(TOP_LAYOUT)
+
+own-checks:
+	@failed=""; \
+	for step in $(OWN_CHECKS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "make own-checks: PASS"
+
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; --release runs the release
+# bars, which compare the figures with that record
+SIGNOFF_FLAGS ?=
 signoff-run-%:
-	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS)
+	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -24,23 +24,39 @@ scan_flops = $$(grep -cE '^ +SDFH' $(1))
 # a simulation passes on exit code 0 with its pass line last
 sim_failed = [ $$status -ne 0 ] || [ "$$(tail -1 $(1))" != "$(2)" ]
 
-scan-sim-srf_part: $(CELL_MODELS)
+# The chain order comes from the hand-off chain file, which is written from the final database,
+# and a probe of every flop and lockup latch in that order is written from it.
+# SCAN_SWAP="CHAIN FIRST SECOND" swaps two flops of a chain in a copy of the file, which must fail.
+HANDOFF ?= build/handoff
+SCAN_CHAINS_srf_part = $(HANDOFF)/srf_part/srf_part_scan_chains.txt
+SCAN_CHAINS_scad_srf = $(HANDOFF)/scad_srf/scad_srf_scan_chains.txt
+SCAN_SWAP =
+# more plusargs, such as +ungate_part=N, which must fail the check of the gated scan outputs
+SCAN_SIM_ARGS =
+scan_chain_file = $(if $(SCAN_SWAP),$(NETLIST_SIM)/$(1)_scan_chains_swapped.txt,$(SCAN_CHAINS_$(1)))
+scan_probe = python3 scripts/scan_chain_probe.py --chains $(SCAN_CHAINS_$(1)) --scope $(1)_scan_tb.dut \
+	--probe $(NETLIST_SIM)/scan_probe_$(1).sv $(if $(SCAN_SWAP),--swap $(SCAN_SWAP) --swapped $(call scan_chain_file,$(1)))
+
+scan-sim-srf_part: $(CELL_MODELS) $(SCAN_CHAINS_srf_part)
 	@$(call need_netlist,$(PART_NETLIST),$@)
-	@$(SIM) $(CELL_MODELS) $(MEMORY_MODELS) $(PART_NETLIST) tb/scan_shift_tb.sv --timescale 1ns/1ps \
-		--top srf_part_scan_tb --seed 1 +part_flops=$(call scan_flops,$(PART_NETLIST)) \
-		> $(NETLIST_SIM)/scan_srf_part.log 2>&1; status=$$?; \
+	@$(call scan_probe,srf_part)
+	@$(SIM) $(CELL_MODELS) $(MEMORY_MODELS) $(PART_NETLIST) $(NETLIST_SIM)/scan_probe_srf_part.sv tb/scan_shift_tb.sv \
+		--timescale 1ns/1ps --top srf_part_scan_tb --seed 1 +part_flops=$(call scan_flops,$(PART_NETLIST)) \
+		+chains=$(call scan_chain_file,srf_part) $(SCAN_SIM_ARGS) > $(NETLIST_SIM)/scan_srf_part.log 2>&1; status=$$?; \
 		grep '^chain' $(NETLIST_SIM)/scan_srf_part.log; \
 		if $(call sim_failed,$(NETLIST_SIM)/scan_srf_part.log,SCAN PASS); then \
 			echo "$@: FAIL, exit $$status, see $(NETLIST_SIM)/scan_srf_part.log"; exit 1; fi; \
 		echo "$@: PASS"
 
 # the top with its six partitions, test mode from the TAP
-scan-sim-scad_srf: $(CELL_MODELS)
+scan-sim-scad_srf: $(CELL_MODELS) $(SCAN_CHAINS_scad_srf)
 	@$(call need_netlist,$(TOP_NETLIST),$@)
 	@$(call need_netlist,$(PART_NETLIST),$@)
-	@$(SIM) $(CELL_MODELS) $(MEMORY_MODELS) $(TOP_NETLIST) $(PART_NETLIST) tb/scan_shift_tb.sv \
-		--timescale 1ns/1ps --top scad_srf_scan_tb --seed 1 +part_flops=$(call scan_flops,$(PART_NETLIST)) \
-		+top_flops=$(call scan_flops,$(TOP_NETLIST)) > $(NETLIST_SIM)/scan_scad_srf.log 2>&1; status=$$?; \
+	@$(call scan_probe,scad_srf)
+	@$(SIM) $(CELL_MODELS) $(MEMORY_MODELS) $(TOP_NETLIST) $(PART_NETLIST) $(NETLIST_SIM)/scan_probe_scad_srf.sv \
+		tb/scan_shift_tb.sv --timescale 1ns/1ps --top scad_srf_scan_tb --seed 1 \
+		+part_flops=$(call scan_flops,$(PART_NETLIST)) +top_flops=$(call scan_flops,$(TOP_NETLIST)) \
+		+chains=$(call scan_chain_file,scad_srf) $(SCAN_SIM_ARGS) > $(NETLIST_SIM)/scan_scad_srf.log 2>&1; status=$$?; \
 		grep '^chain' $(NETLIST_SIM)/scan_scad_srf.log; \
 		if $(call sim_failed,$(NETLIST_SIM)/scan_scad_srf.log,SCAN PASS); then \
 			echo "$@: FAIL, exit $$status, see $(NETLIST_SIM)/scan_scad_srf.log"; exit 1; fi; \

@@ -11,6 +11,18 @@ module scan_shifter #(
   localparam int TOP_CHAINS = 4;
   localparam int MARGIN = 300;
   localparam int MATCHED = 64;
+  // The inputs come from 16-bit LFSRs, whose longest run of equal bits is 16. Over more samples
+  // than that no two places in a chain see equal or complementary bits, so a misplaced flop fails.
+  localparam int SAMPLES = 24;
+
+  typedef struct {
+    int position;
+    bit latch;
+    bit inversion;
+    string name;
+  } element_t;
+
+  scan_chain_probe probe ();
 
   // shift clock, 50 MHz
   initial begin
@@ -50,6 +62,72 @@ module scan_shifter #(
   logic [CHAINS-1:0] driven [$];
   logic [CHAINS-1:0] seen [$];
 
+  // chain order from the hand-off file
+  element_t elements [CHAINS][$];
+  int listed_length [CHAINS];
+  bit listed_inversion [CHAINS];
+  int wrong_bits [CHAINS];
+  string first_wrong [CHAINS];
+
+  task automatic read_chains(string path);
+    int stream;
+    int chain;
+    string line;
+    stream = $fopen(path, "r");
+    if (stream == 0)
+      $fatal(1, "SCAN FAIL: cannot read %s", path);
+    chain = -1;
+    while ($fgets(line, stream) > 0) begin
+      int index;
+      int length;
+      int latches;
+      int inversion;
+      string port_in;
+      string port_out;
+      string kind;
+      element_t element;
+      if (line == "\n" || line[0] == "#")
+        continue;
+      if ($sscanf(line, "chain %d %s %s length %d latches %d inversion %d",
+                  index, port_in, port_out, length, latches, inversion) == 6) begin
+        if (index != chain + 1 || index >= CHAINS)
+          $fatal(1, "SCAN FAIL: %s lists chain %0d after chain %0d, %0d chains expected", path, index, chain, CHAINS);
+        chain = index;
+        listed_length[chain] = length;
+        listed_inversion[chain] = inversion;
+      end else if (chain >= 0 && $sscanf(line, " %d %s %d %s", element.position, kind, inversion, element.name) == 4
+                   && (kind == "flop" || kind == "latch")) begin
+        element.latch = kind == "latch";
+        element.inversion = inversion;
+        elements[chain].push_back(element);
+      end else begin
+        $fatal(1, "SCAN FAIL: unparsed line in %s: %s", path, line);
+      end
+    end
+    $fclose(stream);
+    if (chain != CHAINS - 1)
+      $fatal(1, "SCAN FAIL: %s lists %0d chains, %0d expected", path, chain + 1, CHAINS);
+    if (probe.CHAINS != CHAINS)
+      $fatal(1, "SCAN FAIL: the probe has %0d chains, %0d expected", probe.CHAINS, CHAINS);
+  endtask
+
+  // every flop and latch against the bit shifted in as many cycles ago as there are flops ahead of it
+  task automatic check_elements(int cycle);
+    probe.sample();
+    for (int c = 0; c < CHAINS; c++)
+      foreach (elements[c][e]) begin
+        logic expected;
+        expected = driven[cycle - 1 - elements[c][e].position][c] ^ elements[c][e].inversion;
+        if (probe.held[c][e] !== expected) begin
+          if (wrong_bits[c] == 0)
+            first_wrong[c] = $sformatf("%s %s holds %b at cycle %0d, %b expected",
+                                       elements[c][e].latch ? "latch" : "flop", elements[c][e].name,
+                                       probe.held[c][e], cycle, expected);
+          wrong_bits[c]++;
+        end
+      end
+  endtask
+
   initial begin
     int part_flops;
     int top_flops;
@@ -57,8 +135,12 @@ module scan_shifter #(
     int longest;
     int cycles;
     int failures;
+    string chain_file;
     logic [15:0] state [CHAINS];
 
+    if (!$value$plusargs("chains=%s", chain_file))
+      $fatal(1, "SCAN FAIL: no +chains");
+    read_chains(chain_file);
     if (!$value$plusargs("part_flops=%d", part_flops))
       $fatal(1, "SCAN FAIL: no +part_flops");
     top_flops = 0;
@@ -87,16 +169,17 @@ module scan_shifter #(
       driven.push_back(bits);
       #(9ns);
       seen.push_back(scan_out);
+      if (k >= cycles - SAMPLES)
+        check_elements(k);
       @(negedge clock);
     end
 
     // the shortest delay at which every later output follows the input, with one polarity,
-  // against the expected length and an inversion at every flop
+    // against the flop count of the netlist and the length and inversion of the chain file
     failures = 0;
     for (int c = 0; c < CHAINS; c++) begin
       int length;
       bit inverting;
-      bit expected_inverting;
       string verdict;
       length = -1;
       for (int d = 1; d + MATCHED <= cycles && length < 0; d++) begin
@@ -112,20 +195,22 @@ module scan_shifter #(
           inverting = polarity;
         end
       end
-      expected_inverting = expected[c] % 2;
       if (length < 0)
         verdict = $sformatf("FAIL, no delay up to %0d cycles carries the pattern (last output %b)",
                             cycles - MATCHED, seen[cycles - 1][c]);
-      else if (length != expected[c] || inverting != expected_inverting)
-        verdict = $sformatf("FAIL, expected %0d flops, %s", expected[c],
-                            expected_inverting ? "inverting" : "not inverting");
+      else if (length != expected[c] || length != listed_length[c])
+        verdict = $sformatf("FAIL, %0d flops in the netlist and %0d in the chain file", expected[c], listed_length[c]);
+      else if (inverting != listed_inversion[c])
+        verdict = $sformatf("FAIL, the chain file gives it as %s", listed_inversion[c] ? "inverting" : "not inverting");
+      else if (wrong_bits[c] > 0)
+        verdict = $sformatf("FAIL, %0d wrong bits in the file's order, first: %s", wrong_bits[c], first_wrong[c]);
       else
-        verdict = "PASS";
+        verdict = $sformatf("PASS, %0d elements in the file's order", elements[c].size());
       if (length < 0)
         $display("chain %2d: %s", c, verdict);
       else
         $display("chain %2d: %4d flops, %s, %s", c, length, inverting ? "inverting" : "not inverting", verdict);
-      if (verdict != "PASS")
+      if (verdict.substr(0, 3) != "PASS")
         failures++;
     end
 
