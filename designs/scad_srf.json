@@ -73,6 +73,7 @@
     "top": "scad_srf_tb",
     "files": [
       "tb/srf_model.sv",
+      "tb/srf_enable_check.sv",
       "tb/scad_srf_tb.sv"
     ],
     "inc": [],

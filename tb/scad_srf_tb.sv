@@ -536,6 +536,82 @@ module scad_srf_tb;
     end
   endfunction
 
+  // enables and gated clocks (tb/srf_enable_check.sv, specification "Enables and clock gating").
+  // The bench calls the engine quiet once the core has been out of reset, the input stream has
+  // offered no beat and the output stream has had nothing to send for ENABLE_SETTLE cycles, and a
+  // partition idle once the engine is quiet, no BIST run can be in progress and none of its banks
+  // has been enabled for ENABLE_BANK_SETTLE cycles. A partition's base frame can run well behind its
+  // last beat, but its kernel store works only while the replay of earlier rows feeds the lanes,
+  // and the replay of the edge rows, whose footprints reach no bank, keeps the lanes and the kernel
+  // store busy without a bank access for at most about 430 cycles in these runs (the check prints
+  // the largest such gap).
+  // A BIST run and its clearing end within ENABLE_BIST_CYCLES of the loading of the BIST instruction.
+  localparam int ENABLE_SETTLE = 500;
+  localparam int ENABLE_BANK_SETTLE = 1000;
+  localparam int ENABLE_BIST_CYCLES = 4000;
+  localparam int ENABLE_RESET_CYCLES = 400;
+  longint enable_busy_cycle = 0;
+  longint enable_reset_cycle = 0;
+  longint enable_bist_cycle = -100000;
+  bit enable_any_idle = 0;
+
+  always @(negedge core_clk) begin
+    bit turned_idle;
+    if (core_rst_n !== 1'b1)
+      enable_reset_cycle = core_cycle;
+    // a patch that the model holds for output counts as work; it starts with an input beat and ends
+    // with output beats, so the model is asked only as the engine nears quiet
+    if (core_rst_n !== 1'b1 || s_axis_tvalid !== 1'b0 || m_axis_tvalid !== 1'b0)
+      enable_busy_cycle = core_cycle;
+    else if (core_cycle - enable_busy_cycle >= ENABLE_SETTLE - 32 && !output_idle())
+      enable_busy_cycle = core_cycle;
+    if (srf_enable_pkg::lockstep)
+      srf_enable_pkg::check_lockstep(core_cycle);
+    srf_enable_pkg::cycle = core_cycle + 1;
+    srf_enable_pkg::busy_cycle = enable_busy_cycle;
+    srf_enable_pkg::quiet = core_cycle - enable_busy_cycle > ENABLE_SETTLE;
+    srf_enable_pkg::bist_window = core_cycle - enable_bist_cycle < ENABLE_BIST_CYCLES;
+    srf_enable_pkg::lockstep = srf_enable_pkg::quiet && srf_enable_pkg::bist_window;
+    if (!srf_enable_pkg::rmw_window)
+      srf_enable_pkg::rmw_since = core_cycle + 1;
+    srf_enable_pkg::rmw_window = core_rst_n === 1'b1 && core_cycle - enable_reset_cycle > ENABLE_RESET_CYCLES &&
+                                 !srf_enable_pkg::bist_window;
+    turned_idle = 0;
+    if ((srf_enable_pkg::quiet && !srf_enable_pkg::bist_window) || enable_any_idle) begin
+      enable_any_idle = 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        bit idle;
+        idle = srf_enable_pkg::quiet && !srf_enable_pkg::bist_window &&
+               core_cycle - srf_enable_pkg::bank_cycle[p] > ENABLE_BANK_SETTLE;
+        turned_idle |= idle && !srf_enable_pkg::part_idle[p];
+        enable_any_idle |= idle;
+        if (idle)
+          srf_enable_pkg::idle_cycles++;
+        srf_enable_pkg::part_idle[p] = idle;
+      end
+    end
+    if (turned_idle)
+      ->srf_enable_pkg::idle_poll;
+  end
+
+  // the end of every test: every partition goes idle, with no BIST run left, and stays idle a while
+  task automatic enable_idle_end();
+    longint start;
+    int idle_cycles;
+    start = core_cycle;
+    idle_cycles = 0;
+    while (idle_cycles < 64) begin
+      @(negedge core_clk);
+      idle_cycles++;
+      for (int p = 0; p < PARTITIONS; p++)
+        if (!srf_enable_pkg::part_idle[p])
+          idle_cycles = 0;
+      if (core_cycle - start > ENABLE_SETTLE + ENABLE_BANK_SETTLE + ENABLE_BIST_CYCLES + 2000)
+        fail("enable check: the partitions never went idle at the end");
+    end
+    srf_enable_pkg::check_end(PARTITIONS * (lanes + 2 * 16 + 3));
+  endtask
+
   // core reset resets the model at once, because beats taken while the reset is synchronized are lost
   always @(negedge core_rst_n) begin
     model.reset();
@@ -679,6 +755,8 @@ module scad_srf_tb;
     bit out;
     bit enable;
     logic [63:0] captured;
+    if (code == IR_BIST)
+      enable_bist_cycle = core_cycle;
     tap_step(1, 0, out, enable);
     tap_step(1, 0, out, enable);
     tap_step(0, 0, out, enable);
@@ -686,6 +764,8 @@ module scad_srf_tb;
     tap_shift(4, 64'(code), captured);
     if (captured[3:0] !== 4'b0001)
       fail($sformatf("instruction register captured %b", captured[3:0]));
+    if (code == IR_BIST)
+      enable_bist_cycle = core_cycle;
   endtask
 
   task automatic tap_data(int length, logic [63:0] data_in, output logic [63:0] data_out);
@@ -1633,6 +1713,7 @@ module scad_srf_tb;
     endcase
 
     drain("end");
+    enable_idle_end();
     check_counters("end");
     $display("patches %0d, samples %0d, cycles %0d", patches_seen, model.samples(), core_cycle);
     if (!failed)
