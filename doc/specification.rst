@@ -411,6 +411,55 @@ Either reset clears the control handshake on both sides. After either release th
 
 A core reset in the middle of traffic loses the patches in progress. The banks are cleared before the first new sample, and the output stream starts again with a whole patch. An ``hclk`` reset leaves the core running, with ``CTRL.ENABLE`` back at 0 once the word arrives, so the input stops at the next beat and the patches already taken complete. A TAP reset during BIST ends no run in progress.
 
+Enables and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each memory macro of a partition is enabled, and each gated clock runs, in the cycles given below. A cycle here is the rising ``core_clk`` edge that ends it: a macro is enabled in a cycle when its chip enable is 1 at that edge, and a gated clock runs in a cycle when it passes that edge.
+
+Macro clocks. The 22 macros of a partition (kernel-store macros 0 to 5, ``fakeram_256x64``, and banks 0 to 15, ``fakeram_256x128``) take ``core_clk`` without a gate, so the clock of every macro runs in every core cycle, in every mode and during reset. Only the chip enable decides whether a macro is accessed, and a macro is enabled exactly in the cycles in which it is read or written.
+
+Chip enables. The pins of each macro come from its functional port while the macro's BIST mode register is 0, and from its BIST registers while it is 1. Each macro has its own copy of the BIST mode and BIST enable, registered one cycle behind the partition's March C- controller and reset to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - kernel-store macro m
+     - bank b
+   * - functional (BIST mode 0)
+     - enabled in cycle t + 1 exactly when one of these accesses of the slot plan selects macro m in cycle t: a slot-A window read of the tensor row in progress (m holds one of rows c - 2 to c + 2, a clamped row read once); the slot-A write of an incoming base pixel to the macro of its row; the slot-B kernel write; the slot-B replay read; or, after the replay of row 35, the kernel lookup of a sample of another frame. The two writes set the write enable, the reads do not. No other cycle enables it.
+     - enabled at edge e0 of each read-modify-write operation that reads (a lane's contribution, or a readout read) and at edge e3 of every operation (the write of the sum, and the zero write of readout and clearing), and in no other cycle. A read of address a at e0 is therefore always followed by the write of a three cycles later, a write either follows a read of its address three cycles earlier or writes zero, and a read and a write never fall in one cycle. Clearing enables all sixteen banks together for 256 consecutive zero writes at addresses 0 to 255.
+   * - BIST (BIST mode 1)
+     - the BIST bus: enabled in each of the 2,560 cycles of the March elements, one access a cycle, and not in the first cycle of the run nor in the six drain cycles after its last access, although the BIST mode is still 1 in those seven cycles. The functional enable is ignored.
+     - the same as the kernel-store macros. In every cycle of the run all 22 macros of the partition have the same enable, write enable and address, and write the same all-zero or all-one word.
+   * - reset and idle
+     - 0 from the first edge of a core reset. 0 while the partition is idle.
+     - 0 from the first edge of a core reset; after its release, the clearing above. 0 while the partition is idle.
+
+The partition is idle when it holds no beat in its ingress, no base row or sample in the kernel store, position unit or lanes, no operation in a read-modify-write unit, and is not reading out, clearing or in BIST. This holds in the idle phase and in the accumulating phase between segments, for instance while a patch waits for its next frame. With the whole engine idle, every enable of the 132 macros is 0.
+
+Gated clocks. A clock gate (``srf_clock_gate``, the kit's integrated clock gate) passes a rising edge of ``core_clk`` exactly when its enable was 1 before that edge (the gate's latch is open while the clock is low), or when ``scan_en`` is 1. Outside the scan modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gated clock
+     - runs in a cycle when
+   * - lane i (``u_gate``)
+     - a sample's term is in the lane's term, form, weight, product or add stage, and in every cycle in which the partition's ``rst_n`` is low, so that the lane's reset values are clocked in
+   * - bank b, read data (``u_read_gate``)
+     - the bank was read at the previous edge (edge e1 of an operation that reads), and only then
+   * - bank b, sum (``u_sum_gate``)
+     - an operation is in its add stage (edge e2 of every operation, reads and clearing writes alike)
+   * - shared record (``u_shared_gate``)
+     - a sample is taken into the lanes' record or is in its stages, and while ``rst_n`` is low
+   * - readout output and skid (``u_out_gate``, ``u_skid_gate``)
+     - a readout beat is loaded into the output or skid register
+
+While the partition is idle, every one of its gated clocks is stopped. A lane or bank clock therefore runs only for a sample or an operation in flight, for readout and clearing, and during reset.
+
+The testbench checks these rules on every core cycle of every run, at the pins of the macro models and of the clock gates (``tb/srf_enable_check.sv``), so the same check runs on the RTL and on the netlists. It takes a partition as idle once the input and output streams and the core reset have been quiet for 500 cycles, no BIST run can be in progress, and none of the partition's banks has been enabled for 1,000 cycles, and then requires every enable of the partition at 0 and every one of its gated clocks stopped. In functional mode it requires every bank read to be written back three cycles later to the same address, and every bank write to follow a read of its address three cycles earlier or to write zero. In a BIST run and the clearing after it, it requires the six kernel-store macros of a partition to share their enable, write enable, address and written word in every cycle, the sixteen banks likewise, and a kernel-store access only together with the same BIST access on the banks. A flattened partition netlist has its clock gates inlined as cells, so on it the gated clocks are not checked, only the macro pins.
+
 Test
 ----
 
@@ -448,7 +497,12 @@ Every output is also held to a transition of 160 ps, half the library's limit at
 Floorplan
 ---------
 
-The partition outline is 3:2 at 56% starting utilization, counting cells and macros over the core. All ports lie on the south edge on M5. The sixteen banks stand in eight columns of two, flush with the north core edge, above a port strip. The columns face each other in pairs, mirrored on the left and unmirrored on the right, so that their pin edges share one logic channel. Two pairs lie west of the centre and two east, and each channel holds the read-modify-write units and the lanes of its four banks. The kernel store stands in the centre as a facing pair of three macros, with the structure-tensor unit between them and the position unit and sample issue below. The port strip holds the ingress, readout and BIST control. The partition routes on M1 to M6 and leaves every third M6 track to the top. Its power pins are M6 straps.
+The partition outline is 3:2 at 56% starting utilization, counting cells and macros over the core. All ports lie on the south edge on M5. The sixteen banks stand in eight columns of two, flush with the north core edge, above a port strip. The columns face each other in pairs, mirrored on the left and unmirrored on the right, so that their pin edges share one logic channel. Two pairs lie west of the centre and two east, and the kernel store stands in the centre as a facing pair of three macros. The partition routes on M1 to M6 and leaves every third M6 track to the top. Its power pins are M6 straps.
+
+.. figure:: images/srf_part.png
+   :alt: routed partition, sixteen bank macros in four facing pairs with the kernel store in the centre
+
+   The routed partition of run r11, as used since, north up with the ports on the south edge. The outlined dark blocks are the sixteen banks in four facing pairs and the six kernel-store macros in the centre. Standard cells are coloured by unit and shaded by density: blue the ingress, green the kernel store, structure-tensor unit, position unit, sample issue and record stage, orange the weight lanes, red the read-modify-write units, yellow the readout, purple BIST, scan and partition control, and grey the clock tree.
 
 The outline follows from the synthesized netlist. At ``LANES`` = 4 the partition's standard cells take 7,383 um² and its 22 macros 26,685 um² (16 x 16.72 x 84 plus 6 x 16.72 x 42), so 56% needs a core of 60,836 um², or 302.1 x 201.4 um at 3:2. The core is snapped to whole sites and to a row count of 4 mod 8, which puts its top edge on the M4 grid where the macro pins meet their tracks: 302.076 x 201.960 um, 55.8% utilization, in a die of 302.076 x 203.168 um. The banks (168 um) leave a port strip of about 34 um.
 
@@ -468,7 +522,69 @@ The outline follows from the synthesized netlist. At ``LANES`` = 4 the partition
    * - bank pair 3
      - MY, R0
 
-A column pair is two 16.72 um columns with an 18 um channel between their pin edges. The channel of a bank follows ``LANES``, so that each channel holds the read-modify-write units of its four banks and the lanes that own them. The partition's M6 tracks lie at y = 0.080 and 0.144 um plus multiples of 0.192 um, and the top's at 0.016 um plus multiples of 0.192 um, so the partition origin must lie on a 0.192 um grid in y in both orientations.
+A column pair is two 16.72 um columns with a channel of 18.022 um between their pin edges. Which banks share a pair follows ``LANES``. At ``LANES`` = 4, pair p holds banks p, p + 4, p + 8 and p + 12, which are the four banks of lane p. Pairs 0 and 1 abut, and so do pairs 2 and 3, while a gap of about 22.4 um is left on each side of the kernel store. Standard cells therefore stand in the port strip, the four bank channels, the kernel store's channel, the two gaps beside the kernel store and the area below it. The partition's M6 tracks lie at y = 0.080 and 0.144 um plus multiples of 0.192 um, and the top's at 0.016 um plus multiples of 0.192 um, so the partition origin must lie on a 0.192 um grid in y in both orientations.
+
+Logic placement
+~~~~~~~~~~~~~~~
+
+The read-modify-write units are the only logic placed by rule. During global placement each unit, with the logic that feeds that unit alone, is fenced into a 7.02 um strip along its own macro's pin edge. A fence also keeps every other cell out, so while the fences stand only the middle 3.98 um of each channel is open to other logic. The fences are removed before repair. Every other unit stands where timing-driven global placement puts it. The registers of run r11's final database lie as below, by their instance names. Combinational cells carry no hierarchy in their names and are not counted.
+
+.. list-table:: Partition registers by region, run r11
+   :header-rows: 1
+
+   * - region
+     - registers
+   * - port strip
+     - the ingress (97% of its registers), 30% of the readout, and parts of lanes 0 and 3
+   * - bank channels
+     - all of the read-modify-write units of the channel's four banks, parts of lanes 0, 1 and 3, and some of the readout in channels 2 and 3
+   * - gap west of the kernel store
+     - the record stage that broadcasts each sample to the lanes (88%), the first stage of every lane, most of lane 1, half of the position unit and the sample issue, and the BIST controller
+   * - kernel store's channel and the area below it
+     - the kernel store's control, the other half of the position unit and the sample issue, half of the structure-tensor unit, and the partition's control
+   * - gap east of the kernel store
+     - the other half of the structure-tensor unit, half of the readout and most of lane 2
+
+Lane placement
+~~~~~~~~~~~~~~
+
+No fence holds the lanes, because each drives the units of four banks. A lane reads 131 bits of each sample from the record stage in the west gap (the term fields and the three values) and drives 104 bits to its four units (the bank address, four requests, four sums and two weights). Global placement draws each lane out along the path between the two. The first-stage sum (``form_q``) of every lane stands beside the record stage, and the later stages reach toward the lane's channel. Lanes 1 and 2, whose pairs border the gaps, sit mostly in the gap next to their pair. Lanes 0 and 3 spread over their own channel, the neighbouring channel and the port strip, and lane 3 also over the east gap. Room did not keep the lanes out of their channels. After global placement the middle 3.98 um of each channel, 670 um² of the macro band, held about 90 to 140 um² of cells.
+
+.. list-table:: Lane registers and output wires, run r11
+   :header-rows: 1
+
+   * - lane
+     - registers in its own channel
+     - other registers
+     - output register to its farthest bank, median and longest
+     - routed output wire per register, median and longest
+   * - 0
+     - 107 of 303
+     - 105 port strip, 60 channel 1, 31 west gap
+     - 87.5 um, 139.7 um
+     - 123 um, 215 um
+   * - 1
+     - 64 of 303
+     - 239 west gap
+     - 45.5 um, 85.4 um
+     - 116 um, 249 um
+   * - 2
+     - 4 of 303
+     - 279 east gap, 12 west gap, 8 kernel store's channel
+     - 69.3 um, 117.4 um
+     - 157 um, 447 um
+   * - 3
+     - 88 of 303
+     - 99 east gap, 75 channel 2, 21 port strip, 12 west gap, 8 kernel store's channel
+     - 60.6 um, 141.6 um
+     - 127 um, 356 um
+
+The output registers are those of the add stage (sums, weights and valid) and the bank address, 101 a lane. The distance to a bank runs along x and y from the register's centre to the nearest point of the bank's pin edge. The routed wire of a register counts its output net and the nets behind the buffers and inverters that repair puts on it, up to the cells of the units. The 404 output registers drive 55.5 mm of the partition's 904 mm of routed wire, through 1,419 buffers and inverters.
+
+The partition meets setup and hold in every mode with the lanes placed this way (run r11), so they are left where global placement puts them. A placement that holds each lane in its own channel has not been tried. Every output register of a lane must lie within 150 um of the pin edge of each of its own banks, and the floorplan check holds the placed partition to this bound.
+
+Top
+~~~
 
 The top places the partitions in two rows of three, the north row unmirrored and the south row mirrored about the x axis, so that all port edges face one east-west channel. Channels between partitions are at most 12 um wide. The stream input and dispatch lie in a west strip, collection, normalizer and stream output in an east strip, and the registers, TAP and BIST control in a south strip with the AHB-Lite, TAP, scan and clock pins. Every stream input register stands within 40 um of the spine's axis, so that one short branch of the clock tree serves them all. The top routes on M1 to M7, over the partitions on the reserved M6 tracks and on M7, and its links carry relay registers across the channel.
 
