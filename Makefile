@@ -246,8 +246,8 @@ include ir.mk
 # and reads the partition's finished run. Each step logs to build/signoff/logs; every step runs,
 # and the target fails if any failed.
 SIGNOFF_JOBS ?= 12
-SIGNOFF_JOBS_srf_part ?= 5
-SIGNOFF_JOBS_scad_srf ?= 7
+SIGNOFF_JOBS_srf_part ?= 4
+SIGNOFF_JOBS_scad_srf ?= 8
 SIGNOFF_LOGS = build/signoff/logs
 OWN_CHECKS = $(LEVELS:%=check-flow-%) $(LEVELS:%=check-floorplan-%) flat-timing $(LEVELS:%=scan-sim-%) \
 	bist-sim xcheck ir-budget
