@@ -8,3 +8,5 @@ SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
 EQUIV = tools/equiv.sh
 
 TOOLS = gatesyn laypnr poppy eqcheck
+# a define for the simulator
+SIM_DEFINE = -D $(1)
