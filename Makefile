@@ -181,7 +181,7 @@ TOP_VIEW_FILES = $(addprefix build/scad_srf/views/,scad_srf.lef scad_srf_ss.lib 
 
 build/scad_srf/views.stamp: FORCE | build/scad_srf/6_final.odb
 	@$(call stamp,build/scad_srf/6_final.odb $(wildcard flow/lib/*.tcl) flow/scad_srf/abstract.tcl \
-		$(PART_VIEW_FILES) $(wildcard constraints/scad_srf/*.sdc),$(PNR))
+		$(PART_VIEW_FILES) $(wildcard constraints/scad_srf/*.sdc) constraints/views/scad_srf.sdc,$(PNR))
 
 $(TOP_VIEW_FILES) &: build/scad_srf/views.stamp
 	for corner in ss tt ff; do \

@@ -11,8 +11,9 @@ read_asap7_corners [list $corner]
 read_liberty -corner $corner $part_views/srf_part_$corner.lib
 read_db $build/6_final.odb
 
-# The driving cells would be counted into every arc of the model, so the views come
-# from a copy of the functional constraints without them.
+# The driving cells would be counted into every arc of the model, so the views come from a
+# copy of the views' own constraints without them. These hold no pin by case analysis, so
+# that every port that some mode uses has an arc.
 proc sdc_without_drivers {file} {
     set channel [open $file]
     set text ""
@@ -33,7 +34,7 @@ set views $build/views
 file mkdir $views
 set sdc $views/scad_srf_views.sdc
 set channel [open $sdc w]
-puts -nonewline $channel [sdc_without_drivers constraints/scad_srf/func.sdc]
+puts -nonewline $channel [sdc_without_drivers constraints/views/scad_srf.sdc]
 close $channel
 set ::clock_tree_built 1
 read_sdc $sdc
