@@ -73,7 +73,6 @@
     "top": "scad_srf_tb",
     "files": [
       "tb/srf_model.sv",
-      "tb/srf_enable_check.sv",
       "tb/scad_srf_tb.sv"
     ],
     "inc": [],

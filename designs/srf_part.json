@@ -51,7 +51,6 @@
       "rtl/srf_sync.sv",
       "rtl/srf_tap.sv",
       "tb/srf_model.sv",
-      "tb/srf_enable_check.sv",
       "tb/scad_srf_tb.sv"
     ],
     "inc": [],

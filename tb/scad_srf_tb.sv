@@ -536,7 +536,11 @@ module scad_srf_tb;
     end
   endfunction
 
-  // enables and gated clocks (tb/srf_enable_check.sv, specification "Enables and clock gating").
+  // The enable check (tb/srf_enable_check.sv, specification "Enables and clock gating") binds
+  // watchers to the macro models and clock gates, so it reaches inside the design and runs as a
+  // check of its own (make enable-check), with SRF_ENABLE_CHECK defined, and never in the bench
+  // runs of the sign-off.
+`ifdef SRF_ENABLE_CHECK
   // The bench calls the engine quiet once the core has been out of reset, the input stream has
   // offered no beat and the output stream has had nothing to send for ENABLE_SETTLE cycles, and a
   // partition idle once the engine is quiet, no BIST run can be in progress and none of its banks
@@ -611,6 +615,8 @@ module scad_srf_tb;
     end
     srf_enable_pkg::check_end(PARTITIONS * (lanes + 2 * 16 + 3));
   endtask
+
+`endif
 
   // core reset resets the model at once, because beats taken while the reset is synchronized are lost
   always @(negedge core_rst_n) begin
@@ -755,8 +761,10 @@ module scad_srf_tb;
     bit out;
     bit enable;
     logic [63:0] captured;
+`ifdef SRF_ENABLE_CHECK
     if (code == IR_BIST)
       enable_bist_cycle = core_cycle;
+`endif
     tap_step(1, 0, out, enable);
     tap_step(1, 0, out, enable);
     tap_step(0, 0, out, enable);
@@ -764,8 +772,10 @@ module scad_srf_tb;
     tap_shift(4, 64'(code), captured);
     if (captured[3:0] !== 4'b0001)
       fail($sformatf("instruction register captured %b", captured[3:0]));
+`ifdef SRF_ENABLE_CHECK
     if (code == IR_BIST)
       enable_bist_cycle = core_cycle;
+`endif
   endtask
 
   task automatic tap_data(int length, logic [63:0] data_in, output logic [63:0] data_out);
@@ -1713,7 +1723,9 @@ module scad_srf_tb;
     endcase
 
     drain("end");
+`ifdef SRF_ENABLE_CHECK
     enable_idle_end();
+`endif
     check_counters("end");
     $display("patches %0d, samples %0d, cycles %0d", patches_seen, model.samples(), core_cycle);
     if (!failed)
