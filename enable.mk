@@ -4,10 +4,8 @@
 ENABLE_OUT = build/enable_check
 ENABLE_CHECK_FILES = tb/srf_enable_check.sv
 ENABLE_SIM = $(SIM) $(call SIM_DEFINE,SRF_ENABLE_CHECK) --timescale 1ns/1ps --top scad_srf_tb --seed 1
-ENABLE_MUTANTS = 29 108 111
-ENABLE_MUTANT_RUN_29 = test=tap
-ENABLE_MUTANT_RUN_108 = test=bist
-ENABLE_MUTANT_RUN_111 = test=tap
+# mutant number and the bench run that must fail
+ENABLE_MUTANTS = 21:test=bist 29:test=tap 108:test=bist 111:test=tap
 
 .PHONY: enable-check enable-check-mutants
 
@@ -25,11 +23,10 @@ $(ENABLE_OUT)/%.log: FORCE
 # each mutant is patched into a copy of the RTL and must fail the enable check in its run
 enable-check-mutants:
 	@failed=""; \
-	for mutant in $(ENABLE_MUTANTS); do \
+	for entry in $(ENABLE_MUTANTS); do \
+		mutant=$${entry%%:*}; run=$${entry#*:}; \
 		folder=$(ENABLE_OUT)/mutant_$$mutant; rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/; \
 		patch -s -d $$folder -p1 < tb/enable_mutants/$$mutant.patch || { failed="$$failed $$mutant"; continue; }; \
-		case $$mutant in 29) run="$(ENABLE_MUTANT_RUN_29)";; 108) run="$(ENABLE_MUTANT_RUN_108)";; \
-			111) run="$(ENABLE_MUTANT_RUN_111)";; esac; \
 		files=$$(echo $(BENCH_FILES) | sed "s#rtl/#$$folder/rtl/#g"); \
 		$(ENABLE_SIM) $$files $(ENABLE_CHECK_FILES) $(SIM_MODELS) +$$(echo $$run | sed 's/,/ +/g') +period_ns=0.689655 \
 			> $$folder/run.log 2>&1; \
