@@ -259,3 +259,21 @@ One row for each run that decided something, at the slow corner (SS) for setup a
      - none over tracks
      - 0
      - 11,897 um² of cells
+   * - r13
+     - partition, from an empty build at commit 8071ebe (equal to run r11's layout)
+     - final, extracted; full sign-off
+     - +4.0 ps (sign-off +5.6 ps)
+     - 0
+     - +9.4 ps (sign-off +9.0 ps)
+     - none over tracks
+     - 0
+     - 9,714 um² of cells
+   * - r13
+     - top, from an empty build at commit 8071ebe, ECO trim by each hold buffer's own delay in every scene
+     - ECO (one round) and Vt stage, extracted; full sign-off
+     - +10.6 ps (sign-off +14.1 ps)
+     - 0
+     - +3.0 ps (sign-off +2.7 ps)
+     - none over tracks
+     - 0
+     - 11,825 um² of cells
