@@ -215,7 +215,7 @@ The skews above 25 ps have these causes:
 Not done, and noticed
 ---------------------
 
-- Release 1.0 is not recorded here. The release runs (``signoff run --release``) of both levels started at 17:21 UTC at commit e358d2d, which adds this run's figures to the record, on this run's build. The partition's ended at 18:18 with ``SIGNOFF PASS srf_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` (record 18 of 18 within 2%); the top's had passed its checks up to LVS at 18:19 and had not ended.
+- Release 1.0 is not recorded here. The release runs (``signoff run --release``) of both levels started at 17:21 UTC at commit e358d2d, which adds this run's figures to the record, on this run's build. The partition's ended at 18:18 with ``SIGNOFF PASS srf_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` (record 18 of 18 within 2%); the top's, with nine jobs beside the partition's four, had passed its checks up to LVS when the machine's out-of-memory killer stopped the sign-off process (13 GB resident) at 18:12, and it gave no verdict. The clean run's top sign-off with eight jobs had passed beside lighter work. The top's release run has to run again with fewer jobs beside it.
 - The sign-off's mutant check still counts 21, 28 and 29 in the partition and 108 and 111 at the top as survivors, because its benches leave out the enable check that catches four of them and it reads no project proof.
 - The enable check takes a partition as idle after settle times of 500 and 1,000 cycles, does not match the kernel store's accesses to the slot plan while a partition is busy, checks the gated clocks only where the partitions are RTL, and was not run on the netlists in this run.
 - The trim reckons hold on joined nets without parasitics, so the stream input paths keep 24 ps of hold at FF after routing, about three buffers more than they need.
