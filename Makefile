@@ -252,7 +252,7 @@ SIGNOFF_JOBS_srf_part ?= 4
 SIGNOFF_JOBS_scad_srf ?= 8
 SIGNOFF_LOGS = build/signoff/logs
 OWN_CHECKS = $(LEVELS:%=check-flow-%) $(LEVELS:%=check-floorplan-%) flat-timing $(LEVELS:%=scan-sim-%) \
-	bist-sim xcheck ir-budget enable-check enable-check-mutants mutant-proofs
+	bist-sim xcheck ir-budget enable-check enable-check-mutants enable-check-netlists mutant-proofs
 TOP_LAYOUT = build/scad_srf/6_final.gds $(TOP_VIEW_FILES)
 
 .PHONY: signoff top-layout own-checks

@@ -145,6 +145,13 @@ Own checks (``make own-checks``, every step passed), one line a step with the fi
 
 Mutant 21 joined the enable check's list, and ``make mutant-proofs`` was added, at later commits (c73d80b and 8001c2a), which change no file that the layout or the sign-off reads. Both were run on the same RTL: the enable check caught all four mutants, and the proofs gave mutant 28 equivalent and the control 17 different.
 
+The enable check on the netlists (``make enable-check-netlists``) was added after the run, and ran on this run's final netlists with three simulator threads and two runs at a time, in 84 minutes (the workload run took 49). It watched 132 macros and 234 clock gates in each run, and every figure it prints (idle cycles, BIST and clearing cycles compared, bank reads written back, the largest lags) equals the RTL run's. The copy of the partition netlist with the enable of ``u_accum.g_bank[0].u_rmw.u_sum_gate.u_icg`` tied high failed it::
+
+    enable-check-netlist-bad: caught, BENCH FAIL: enable check: clock gate scad_srf_tb.dut.u_part0.u_accum.g_bank[0].u_rmw.u_sum_gate.u_icg.u_enable_watch runs (enable 1, test en...
+    enable-check-netlists test=workload: PASS, enable check: 132 macros, 234 clock gates; 2784 idle partiti...
+    (the ten other runs passed alike)
+    enable-check-netlists: PASS, 12 runs and the bad netlist caught
+
 The layout picture in the README is this build's top, drawn by ``scripts/picture.py scad_srf build/scad_srf/6_final.def doc/images/scad_srf.png 1000`` with the cell LEFs and the partition's LEF.
 
 After the run, ``make check-views-srf_part`` and ``check-views-scad_srf`` passed on its views (176 and 404 arcs, within 0.67 and 0.95 ps), and ``make handoff`` wrote both levels' hand-off in 39 s.
@@ -210,15 +217,15 @@ The skews above 25 ps have these causes:
 
 - Partition: the 22 macro clock pins count among the sinks and stand on the early branch at 262 to 263 ps at SS, as the specification's clock plan places them, so that hold at the macro inputs costs at most one buffer. Without them the registers span 364 to 416 ps. The latest are the gated registers of the lanes and the readout behind their clock gates. This was read from each register's arrival on the final database.
 - Top, ``core_clk``: the top's registers span 27 ps at SS (625.6 to 652.2). The reported skew counts the partitions' ``core_clk`` pins, which lead the top's registers by the partitions' insertion delay (335.6 ps at FF in the ECO's report), as the clock plan requires for the two levels to meet. Flat timing judges that boundary and passes.
-- Top, ``tck`` in the shift and capture modes: the tree is the core tree behind the root mux (625 to 666 ps at SS), and the TAP's own registers, on tck's branch ahead of the mux, arrive from 499.8 ps. No shift path joins the TAP's registers to the core's. The 63.2 ps of skew among the TAP's own registers in the functional mode was not traced to its cause; tck runs at 20 ns, and flat timing reads 8.8 ns of setup on the worst TAP path in the scan modes.
+- Top, ``tck`` in the shift and capture modes: the tree is the core tree behind the root mux (625 to 666 ps at SS), and the TAP's own registers, on tck's branch ahead of the mux, arrive from 499.8 ps. No shift path joins the TAP's registers to the core's. Flat timing reads 8.8 ns of setup on the worst TAP path in the scan modes.
+- Top, ``tck`` in the functional mode. This was traced after the run on run r13's final top database, with the flow's routed parasitics at SS and the functional constraints (``report_clock_skew``, ``report_arrival`` at every ``tck`` sink, and ``report_checks`` of the two pairs that the skew report names). The 63.2 ps is the setup skew of the scan path from ``u_bist_ctrl.u_status_sync.q[11]`` (late arrival 582.4 ps) into the lockup latch ``scan_lockup_36_0``, which opens on tck's falling edge (early arrival 468.2 ps), less 50.9 ps of common-path credit. ``tck``'s tree is 29 buffers deep and splits after the 22nd. The 64 rising-edge registers of the TAP and of the BIST status synchronizer arrive within 2 ps of each other (548.3 to 550.0 ps, mean of early and late). The eight falling-edge registers of the TAP (the four instruction bits, test mode, BIST select, ``tdo`` and its enable), behind a clock inverter, and the lockup latch hang on branches whose last seven stages are BUFx12f in place of BUFx8 (about 14 ps a stage against 21), and arrive 40 to 50 ps earlier (499.8 to 508.5 ps). Every path between the two groups is a half-cycle path of 10 ns at tck's 20 ns period. The two that the report names have 9,296.6 ps of setup slack and 10,186.0 ps of hold slack at SS. The skew costs nothing there, and the tree stands as built.
 
 Not done, and noticed
 ---------------------
 
 - Release 1.0 is not recorded here. The release runs (``signoff run --release``) of both levels started at 17:21 UTC at commit e358d2d, which adds this run's figures to the record, on this run's build. The partition's ended at 18:18 with ``SIGNOFF PASS srf_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` (record 18 of 18 within 2%); the top's, with nine jobs beside the partition's four, had passed its checks up to LVS when the machine's out-of-memory killer stopped the sign-off process (13 GB resident) at 18:12, and it gave no verdict. The clean run's top sign-off with eight jobs had passed beside lighter work. The top's release run has to run again with fewer jobs beside it.
 - The sign-off's mutant check still counts 21, 28 and 29 in the partition and 108 and 111 at the top as survivors, because its benches leave out the enable check that catches four of them and it reads no project proof.
-- The enable check takes a partition as idle after settle times of 500 and 1,000 cycles, does not match the kernel store's accesses to the slot plan while a partition is busy, checks the gated clocks only where the partitions are RTL, and was not run on the netlists in this run.
+- The enable check takes a partition as idle after settle times of 500 and 1,000 cycles, and does not match the kernel store's accesses to the slot plan while a partition is busy. Its run on the netlists came after this run (see above), and is not part of this run's ``make signoff``.
 - The trim reckons hold on joined nets without parasitics, so the stream input paths keep 24 ps of hold at FF after routing, about three buffers more than they need.
 - The partition run's lock check had no locked files beside its clone and compared nothing (see above).
-- The 63.2 ps of skew among the TAP's registers in the functional mode was not traced.
 - DRC ran on the deck's sampled windows at both levels.

@@ -2,8 +2,9 @@
 // core cycle from the pins of each memory macro and each clock gate.
 //
 // The watchers are bound to the macro models (fakeram_256x64, fakeram_256x128), whose module and
-// port names are the same in the RTL and in the netlists, and to srf_clock_gate where it exists
-// (RTL partitions; a flattened partition netlist has its gates inlined as cells). Each watcher
+// port names are the same in the RTL and in the netlists, and to the clock gates: srf_clock_gate
+// on the RTL, and on the final netlists (SRF_ENABLE_NETLIST), where a flattened partition has its
+// gates inlined as cells, the ICGx1 cells. Each watcher
 // finds its partition and macro from its own instance path. The bench tells them, through this
 // package, which rule applies in the coming cycle: it knows when the stream, the readout and the
 // resets are quiet and when a BIST instruction was loaded.
@@ -108,12 +109,16 @@ package srf_enable_pkg;
     end
   endfunction
 
-  // every macro and clock gate is watched; a flattened partition netlist has its clock gates inlined
-  // as cells, which leaves none to watch
+  // every macro and clock gate is watched: on the RTL each srf_clock_gate, on the final netlists
+  // (SRF_ENABLE_NETLIST) each ICGx1 cell
   function automatic void check_end(int gates_expected);
     if (macros_seen != PARTS * (KERNEL_MACROS + BANKS))
       fail($sformatf("%0d macros watched, expected %0d", macros_seen, PARTS * (KERNEL_MACROS + BANKS)));
+`ifdef SRF_ENABLE_NETLIST
+    if (gates_seen != gates_expected)
+`else
     if (gates_seen != 0 && gates_seen != gates_expected)
+`endif
       fail($sformatf("%0d clock gates watched, expected %0d", gates_seen, gates_expected));
     $display("enable check: %0d macros, %0d clock gates; %0d idle partition cycles, %0d BIST and clearing cycles compared, %0d bank reads written back; largest lag of an access behind the stream %0d cycles, of a kernel-store access or gated clock behind the banks %0d cycles",
              macros_seen, gates_seen, idle_cycles, lockstep_cycles, rmw_pairs, largest_lag, largest_gap);
@@ -238,8 +243,8 @@ module srf_macro_watch #(
 
 endmodule
 
-// one clock gate of the RTL: its clock runs in a cycle exactly when its enable (or the scan test
-// enable) is high at the rising edge
+// one clock gate: its clock runs in a cycle exactly when its enable (or the scan test enable) is
+// high at the rising edge; on a netlist the gated clock itself is the clock, with the enable tied
 module srf_gate_watch (
   input wire clk,
   input wire enable,
@@ -273,5 +278,12 @@ bind fakeram_256x64 srf_macro_watch #(.W(64)) u_enable_watch (
   .clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in), .wd_in(wd_in));
 bind fakeram_256x128 srf_macro_watch #(.W(128)) u_enable_watch (
   .clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in), .wd_in(wd_in));
+`ifdef SRF_ENABLE_NETLIST
+// In the final netlists each clock gate is an ICGx1 cell, whose gated clock is watched: a rising
+// edge of it is a cycle in which the gate ran.
+bind ICGx1_ASAP7_75t_R srf_gate_watch u_enable_watch (
+  .clk(GCLK), .enable(1'b1), .test_enable(1'b0));
+`else
 bind srf_clock_gate srf_gate_watch u_enable_watch (
   .clk(clk), .enable(enable), .test_enable(test_enable));
+`endif
