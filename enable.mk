@@ -1,11 +1,13 @@
 # The enable check binds watchers to the macro models and clock gates, which the sign-off's bench
 # may not do, so it runs here beside the bench: every bench run on the RTL with the check, and
-# the mutants that keep a macro enabled while idle, each of which must fail it.
+# mutants that must each fail it: four of the sign-off's list that keep a macro enabled while idle
+# or out of step in BIST, and three that break the kernel store's slot plan.
 ENABLE_OUT = build/enable_check
 ENABLE_CHECK_FILES = tb/srf_enable_check.sv
 ENABLE_SIM = $(SIM) $(call SIM_DEFINE,SRF_ENABLE_CHECK) --timescale 1ns/1ps --top scad_srf_tb --seed 1
 # mutant number and the bench run that must fail
-ENABLE_MUTANTS = 21:test=bist 29:test=tap 108:test=bist 111:test=tap
+ENABLE_MUTANTS = 21:test=bist 29:test=tap 108:test=bist 111:test=tap \
+	slot_column:test=workload slot_replay:test=workload slot_ahead:test=workload
 
 .PHONY: enable-check enable-check-mutants
 

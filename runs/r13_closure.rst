@@ -152,6 +152,13 @@ The enable check on the netlists (``make enable-check-netlists``) was added afte
     (the ten other runs passed alike)
     enable-check-netlists: PASS, 12 runs and the bad netlist caught
 
+The enable check's slot-plan rules were added after the run too (``make enable-check``, ``make enable-check-mutants``). On the RTL every one of the 12 bench runs passed them, following 2 to 12 base frames a run (the workload run: 12 frames, 16,416 window reads matched with a pass step, 15,552 kernel writes, 15,552 replay reads and 93,312 kernel lookups), and each of the three slot-plan mutants failed them in the workload run::
+
+    mutant slot_column: caught, BENCH FAIL: enable check: partition 0: window read of row 0 column 0 after step 35 of the pass of row 0, 2 cycles before (cycle 609, ...)
+    mutant slot_replay: caught, BENCH FAIL: enable check: partition 0: replay read of row 0 column 1 where row 0 column 0 is next (cycle 624, ...)
+    mutant slot_ahead: caught, BENCH FAIL: enable check: partition 0: base write of row 4 while the pass row is 0 (cycle 609, ...)
+    enable-check-mutants: PASS, 7 mutants caught
+
 The layout picture in the README is this build's top, drawn by ``scripts/picture.py scad_srf build/scad_srf/6_final.def doc/images/scad_srf.png 1000`` with the cell LEFs and the partition's LEF.
 
 After the run, ``make check-views-srf_part`` and ``check-views-scad_srf`` passed on its views (176 and 404 arcs, within 0.67 and 0.95 ps), and ``make handoff`` wrote both levels' hand-off in 39 s.
@@ -225,7 +232,7 @@ Not done, and noticed
 
 - Release 1.0 is not recorded here. The release runs (``signoff run --release``) of both levels started at 17:21 UTC at commit e358d2d, which adds this run's figures to the record, on this run's build. The partition's ended at 18:18 with ``SIGNOFF PASS srf_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` (record 18 of 18 within 2%); the top's, with nine jobs beside the partition's four, had passed its checks up to LVS when the machine's out-of-memory killer stopped the sign-off process (13 GB resident) at 18:12, and it gave no verdict. The clean run's top sign-off with eight jobs had passed beside lighter work. The top's release run has to run again with fewer jobs beside it.
 - The sign-off's mutant check still counts 21, 28 and 29 in the partition and 108 and 111 at the top as survivors, because its benches leave out the enable check that catches four of them and it reads no project proof.
-- The enable check takes a partition as idle after settle times of 500 and 1,000 cycles, and does not match the kernel store's accesses to the slot plan while a partition is busy. Its run on the netlists came after this run (see above), and is not part of this run's ``make signoff``.
+- The enable check takes a partition as idle after settle times of 500 and 1,000 cycles. Its slot-plan rules and its run on the netlists came after this run (see above), and are not part of this run's ``make signoff``; the slot-plan rules do not check when a pass may start.
 - The trim reckons hold on joined nets without parasitics, so the stream input paths keep 24 ps of hold at FF after routing, about three buffers more than they need.
 - The partition run's lock check had no locked files beside its clone and compared nothing (see above).
 - DRC ran on the deck's sampled windows at both levels.

@@ -571,6 +571,10 @@ module scad_srf_tb;
       enable_busy_cycle = core_cycle;
     if (srf_enable_pkg::lockstep)
       srf_enable_pkg::check_lockstep(core_cycle);
+    if (srf_enable_pkg::slot_window)
+      srf_enable_pkg::check_slots(core_cycle);
+    else
+      srf_enable_pkg::slots_reset();
     srf_enable_pkg::cycle = core_cycle + 1;
     srf_enable_pkg::busy_cycle = enable_busy_cycle;
     srf_enable_pkg::quiet = core_cycle - enable_busy_cycle > ENABLE_SETTLE;
@@ -580,6 +584,8 @@ module scad_srf_tb;
       srf_enable_pkg::rmw_since = core_cycle + 1;
     srf_enable_pkg::rmw_window = core_rst_n === 1'b1 && core_cycle - enable_reset_cycle > ENABLE_RESET_CYCLES &&
                                  !srf_enable_pkg::bist_window;
+    srf_enable_pkg::slot_window = core_rst_n === 1'b1 && core_cycle - enable_reset_cycle > 16 &&
+                                  !srf_enable_pkg::bist_window;
     turned_idle = 0;
     if ((srf_enable_pkg::quiet && !srf_enable_pkg::bist_window) || enable_any_idle) begin
       enable_any_idle = 0;

@@ -109,6 +109,210 @@ package srf_enable_pkg;
     end
   endfunction
 
+  // ---- kernel store slot plan (specification, "Kernel store and slot plan"), functional mode ----
+  // The watchers record each kernel-store access of the slot window (functional mode, from 16
+  // cycles after a core reset and away from a BIST run; the kernel store takes no clearing); the
+  // bench calls check_slots once a cycle. A partition is followed
+  // from the first write of a base frame (row 0, column 0: macro 0, address 0), which starts the
+  // frame: before that, nothing of the frame's history is known. Row r, column x lies in macro
+  // r mod 6 at address 36 (r div 6) + x.
+  bit         slot_window = 0;
+  longint     kf_stamp [PARTS][KERNEL_MACROS];
+  bit         kf_we [PARTS][KERNEL_MACROS];
+  logic [7:0] kf_addr [PARTS][KERNEL_MACROS];
+  bit         kf_plain [PARTS][KERNEL_MACROS];   // the written word's kernel fields (bits 63:16) are zero
+
+  bit         s_synced [PARTS];        // a base frame has started since the window opened
+  bit         s_parity_known [PARTS];
+  longint     s_parity [PARTS];        // a cycle of slot A: window reads and base writes
+  bit         s_pass_on [PARTS];       // a tensor pass is in progress
+  int         s_pass_row [PARTS];      // the row of the pass in progress or of the last one, -1 before the first
+  int         s_pass_step [PARTS];
+  longint     s_pass_cycle [PARTS];    // the cycle of the pass's last window read
+  int         s_base_next [PARTS];     // the pixel (36 row + column) that the next base write writes
+  int         s_kernel_next [PARTS];   // the pixel that the next kernel write writes
+  int         s_replay_next [PARTS];   // the pixel that the next replay read reads; 1,296 once done
+  byte        s_state [PARTS][KERNEL_MACROS][256];  // 0 unwritten, 1 base written, 2 kernel written
+  longint     slot_windows = 0;        // window reads matched with a tensor pass's column step
+  longint     slot_kernel_writes = 0;
+  longint     slot_replays = 0;
+  longint     slot_lookups = 0;
+  int         slot_frames = 0;
+
+  function automatic void slots_reset();
+    for (int p = 0; p < PARTS; p++) begin
+      s_synced[p] = 0;
+      s_parity_known[p] = 0;
+    end
+  endfunction
+
+  function automatic int pixel_of(int m, logic [7:0] a);
+    return (a >= 216) ? -1 : 36 * (6 * (a / 36) + m) + a % 36;
+  endfunction
+
+  function automatic void check_slots(longint c);
+    for (int p = 0; p < PARTS; p++) begin
+      int reads, writes, wm, rm;
+      int row_low, row_high, column;
+      bit same_column, slot_a, window;
+      int pixel;
+      reads = 0;
+      writes = 0;
+      wm = -1;
+      rm = -1;
+      row_low = 99;
+      row_high = -1;
+      column = -1;
+      same_column = 1;
+      for (int m = 0; m < KERNEL_MACROS; m++)
+        if (kf_stamp[p][m] == c) begin
+          if (kf_we[p][m]) begin
+            writes++;
+            wm = m;
+          end else begin
+            int px;
+            reads++;
+            rm = m;
+            px = pixel_of(m, kf_addr[p][m]);
+            if (px < 0)
+              fail($sformatf("partition %0d kernel macro %0d read address %h, above the base frame", p, m, kf_addr[p][m]));
+            if (column >= 0 && px % 36 != column)
+              same_column = 0;
+            column = px % 36;
+            if (px / 36 < row_low)
+              row_low = px / 36;
+            if (px / 36 > row_high)
+              row_high = px / 36;
+          end
+        end
+      if (writes > 1)
+        fail($sformatf("partition %0d: %0d kernel-store writes in one cycle", p, writes));
+      if (reads == 2)
+        fail($sformatf("partition %0d: two kernel-store reads in one cycle", p));
+
+      // a base frame starts with the write of row 0, column 0
+      if (writes == 1 && kf_plain[p][wm] && wm == 0 && kf_addr[p][wm] == 0 &&
+          !(s_synced[p] && s_pass_on[p])) begin
+        s_synced[p] = 1;
+        s_pass_on[p] = 0;
+        s_pass_row[p] = -1;
+        s_base_next[p] = 0;
+        s_kernel_next[p] = 0;
+        s_replay_next[p] = 0;
+        for (int m = 0; m < KERNEL_MACROS; m++)
+          for (int a = 0; a < 256; a++)
+            s_state[p][m][a] = 0;
+        slot_frames++;
+      end
+      if (!s_synced[p])
+        continue;
+
+      window = reads >= 3;
+      slot_a = s_parity_known[p] && (c - s_parity[p]) % 2 == 0;
+      if (window && !s_parity_known[p]) begin
+        s_parity_known[p] = 1;
+        s_parity[p] = c;
+        slot_a = 1;
+      end
+
+      // window reads: rows c - 2 to c + 2 clamped, one column, every second cycle through a pass
+      if (s_pass_on[p] && !window && c == s_pass_cycle[p] + 2)
+        fail($sformatf("partition %0d: no window read in step %0d of the pass of row %0d", p, s_pass_step[p] + 1,
+                       s_pass_row[p]));
+      if (window) begin
+        int row;
+        row = row_low == 0 ? row_high - 2 : row_low + 2;
+        if (!slot_a)
+          fail($sformatf("partition %0d: window reads in slot B", p));
+        if (!same_column || reads != row_high - row_low + 1 ||
+            reads != (row < 2 ? 3 + row : row > 33 ? 38 - row : 5) || row > 35)
+          fail($sformatf("partition %0d: %0d window reads of rows %0d to %0d, not the clamped window of one column",
+                         p, reads, row_low, row_high));
+        if (s_pass_on[p]) begin
+          if (c != s_pass_cycle[p] + 2 || row != s_pass_row[p] ||
+              column != (s_pass_step[p] + 1 > 35 ? 35 : s_pass_step[p] + 1))
+            fail($sformatf("partition %0d: window read of row %0d column %0d after step %0d of the pass of row %0d, %0d cycles before",
+                           p, row, column, s_pass_step[p], s_pass_row[p], c - s_pass_cycle[p]));
+          s_pass_step[p]++;
+        end else begin
+          if (row != s_pass_row[p] + 1 || column != 0)
+            fail($sformatf("partition %0d: a pass starts at row %0d column %0d after the pass of row %0d", p, row,
+                           column, s_pass_row[p]));
+          s_pass_on[p] = 1;
+          s_pass_row[p] = row;
+          s_pass_step[p] = 0;
+        end
+        s_pass_cycle[p] = c;
+        if (s_pass_step[p] == 37)
+          s_pass_on[p] = 0;
+        for (int m = 0; m < KERNEL_MACROS; m++)
+          if (kf_stamp[p][m] == c && !kf_we[p][m] && s_state[p][m][kf_addr[p][m]] == 0)
+            fail($sformatf("partition %0d: window read of row %0d column %0d before its base write", p,
+                           pixel_of(m, kf_addr[p][m]) / 36, column));
+        slot_windows++;
+      end
+
+      // a write in slot A (or before the first pass) is a base write, in slot B a kernel write
+      if (writes == 1) begin
+        pixel = pixel_of(wm, kf_addr[p][wm]);
+        if (pixel < 0)
+          fail($sformatf("partition %0d kernel macro %0d writes address %h, above the base frame", p, wm, kf_addr[p][wm]));
+        else if (slot_a || !s_parity_known[p]) begin
+          int next;
+          next = s_pass_on[p] ? s_pass_row[p] : s_pass_row[p] + 1;
+          if (!kf_plain[p][wm])
+            fail($sformatf("partition %0d: base write of row %0d column %0d with kernel fields", p, pixel / 36, pixel % 36));
+          if (pixel / 36 > next + 3)
+            fail($sformatf("partition %0d: base write of row %0d while the pass row is %0d", p, pixel / 36, next));
+          // in row order; a base segment that ends inside a row is followed by that row again
+          if (pixel != s_base_next[p] && pixel != 36 * (s_base_next[p] / 36))
+            fail($sformatf("partition %0d: base write of row %0d column %0d where row %0d column %0d is next", p,
+                           pixel / 36, pixel % 36, s_base_next[p] / 36, s_base_next[p] % 36));
+          if (s_state[p][wm][kf_addr[p][wm]] == 2)
+            fail($sformatf("partition %0d: base write of row %0d column %0d after its kernel write", p, pixel / 36,
+                           pixel % 36));
+          s_state[p][wm][kf_addr[p][wm]] = 1;
+          s_base_next[p] = pixel + 1;
+        end else begin
+          if (pixel != s_kernel_next[p])
+            fail($sformatf("partition %0d: kernel write of row %0d column %0d where row %0d column %0d is next", p,
+                           pixel / 36, pixel % 36, s_kernel_next[p] / 36, s_kernel_next[p] % 36));
+          if (pixel / 36 > s_pass_row[p] || (s_pass_on[p] && pixel / 36 + 1 < s_pass_row[p]))
+            fail($sformatf("partition %0d: kernel write of row %0d in the pass of row %0d", p, pixel / 36, s_pass_row[p]));
+          if (s_state[p][wm][kf_addr[p][wm]] != 1)
+            fail($sformatf("partition %0d: kernel write of row %0d column %0d without its base write", p, pixel / 36,
+                           pixel % 36));
+          s_state[p][wm][kf_addr[p][wm]] = 2;
+          s_kernel_next[p] = pixel + 1;
+          slot_kernel_writes++;
+        end
+      end
+
+      // a single read: in slot B the replay, in order, until row 35 is replayed; then kernel lookups
+      if (reads == 1) begin
+        pixel = pixel_of(rm, kf_addr[p][rm]);
+        if (s_replay_next[p] < 36 * 36) begin
+          if (slot_a || !s_parity_known[p])
+            fail($sformatf("partition %0d: a single read of row %0d column %0d in slot A before the replay ends", p,
+                           pixel / 36, pixel % 36));
+          else if (pixel != s_replay_next[p])
+            fail($sformatf("partition %0d: replay read of row %0d column %0d where row %0d column %0d is next", p,
+                           pixel / 36, pixel % 36, s_replay_next[p] / 36, s_replay_next[p] % 36));
+          s_replay_next[p] = pixel + 1;
+          slot_replays++;
+        end else begin
+          slot_lookups++;
+        end
+        if (pixel >= 0 && s_state[p][rm][kf_addr[p][rm]] != 2)
+          fail($sformatf("partition %0d: %s read of row %0d column %0d before its kernel write", p,
+                         s_replay_next[p] <= 36 * 36 && slot_lookups == 0 ? "replay" : "replay or lookup",
+                         pixel / 36, pixel % 36));
+      end
+      if (s_replay_next[p] == 36 * 36 && s_pass_on[p])
+        fail($sformatf("partition %0d: the replay of row 35 ends before the pass of row 35", p));
+    end
+  endfunction
+
   // every macro and clock gate is watched: on the RTL each srf_clock_gate, on the final netlists
   // (SRF_ENABLE_NETLIST) each ICGx1 cell
   function automatic void check_end(int gates_expected);
@@ -120,6 +324,8 @@ package srf_enable_pkg;
     if (gates_seen != 0 && gates_seen != gates_expected)
 `endif
       fail($sformatf("%0d clock gates watched, expected %0d", gates_seen, gates_expected));
+    $display("slot plan: %0d base frames followed, %0d window reads matched with a pass step, %0d kernel writes, %0d replay reads and %0d kernel lookups in order",
+             slot_frames, slot_windows, slot_kernel_writes, slot_replays, slot_lookups);
     $display("enable check: %0d macros, %0d clock gates; %0d idle partition cycles, %0d BIST and clearing cycles compared, %0d bank reads written back; largest lag of an access behind the stream %0d cycles, of a kernel-store access or gated clock behind the banks %0d cycles",
              macros_seen, gates_seen, idle_cycles, lockstep_cycles, rmw_pairs, largest_lag, largest_gap);
   endfunction
@@ -217,6 +423,13 @@ module srf_macro_watch #(
             read_address.push_back(addr_in);
           end
         end
+      end
+
+      if (!BANK && srf_enable_pkg::slot_window) begin
+        srf_enable_pkg::kf_stamp[part][index] = c;
+        srf_enable_pkg::kf_we[part][index] = (we_in === 1'b1);
+        srf_enable_pkg::kf_addr[part][index] = addr_in;
+        srf_enable_pkg::kf_plain[part][index] = (wd_in[63:16] === '0);
       end
 
       if (srf_enable_pkg::lockstep) begin
