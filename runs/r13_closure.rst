@@ -163,6 +163,89 @@ The layout picture in the README is this build's top, drawn by ``scripts/picture
 
 After the run, ``make check-views-srf_part`` and ``check-views-scad_srf`` passed on its views (176 and 404 arcs, within 0.67 and 0.95 ps), and ``make handoff`` wrote both levels' hand-off in 39 s.
 
+Release runs
+------------
+
+Release 1.0 is commit e358d2d. Its design, constraints, layout scripts and sign-off configuration are those of commit 8071ebe, whose clean ``make signoff`` is this run. It adds this run's figures to ``runs/signoff.csv``, mutant 21 to the enable check's list, the mutant proofs and documents. ``signoff run signoff/LEVEL.toml --release --out build/signoff_release/LEVEL`` ran on this run's build in a clean clone of that commit. Each release run compares every figure with the record and leaves nothing open.
+
+The partition's ran with four jobs from 17:21 to 18:13 UTC on 2026-12-25::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  design       14 of 14 items passed, 40 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 56 s
+    PASS  crossings    6 of 6 items passed, 163 s
+    PASS  lvs          7 of 7 items passed, 335 s
+    PASS  placement    4 of 4 items passed, 546 s
+    PASS  grid         7 of 7 items passed, 658 s
+    PASS  rtl          7 of 7 items passed, 883 s
+    PASS  bench        15 of 15 items passed, 1045 s
+    PASS  macros       11 of 11 items passed, 1118 s
+    PASS  parasitics   3 of 3 items passed, 1248 s
+    PASS  electrical   25 of 25 items passed, 1249 s
+    PASS  slack        72 of 72 items passed, 1251 s
+    PASS  corners      17 of 17 items passed, 1251 s
+    PASS  coverage     3 of 3 items passed, 1676 s
+    PASS  power        3 of 3 items passed, 1798 s
+    PASS  routing      6 of 6 items passed, 2012 s
+    PASS  exceptions   3 of 3 items passed, 2321 s
+    PASS  constrained  33 of 33 items passed, 2322 s
+    PASS  clocks       20 of 20 items passed, 2322 s
+    PASS  sdc          38 of 38 items passed, 2322 s
+    PASS  ir           2 of 2 items passed, 2384 s
+    PASS  gatesim      24 of 24 items passed, 2461 s
+    PASS  drc          3 of 3 items passed, 2991 s
+    PASS  mutants      2 of 2 items passed, 3037 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 116 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS srf_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The top's first release run, with nine jobs beside the partition's four, was stopped by the machine's out-of-memory killer at 18:12 UTC after its checks up to LVS had passed, and gave no verdict. It ran again alone with eight jobs, from 20:11 to 23:01 UTC (2 h 50 min)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 49 s
+    PASS  design       14 of 14 items passed, 55 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 127 s
+    PASS  coverage     3 of 3 items passed, 145 s
+    PASS  equiv        6 of 6 items passed, 153 s
+    PASS  rtl          6 of 6 items passed, 279 s
+    PASS  gatesim      24 of 24 items passed, 395 s
+    PASS  crossings    17 of 17 items passed, 438 s
+    PASS  mutants      2 of 2 items passed, 1089 s
+    PASS  placement    4 of 4 items passed, 2323 s
+    PASS  grid         7 of 7 items passed, 2864 s
+    PASS  lvs          7 of 7 items passed, 3428 s
+    PASS  drc          3 of 3 items passed, 3920 s
+    PASS  parasitics   3 of 3 items passed, 5189 s
+    PASS  electrical   25 of 25 items passed, 5190 s
+    PASS  slack        90 of 90 items passed, 5192 s
+    PASS  corners      17 of 17 items passed, 5192 s
+    PASS  power        5 of 5 items passed, 5353 s
+    PASS  ir           2 of 2 items passed, 7169 s
+    PASS  exceptions   3 of 3 items passed, 7532 s
+    PASS  constrained  33 of 33 items passed, 7532 s
+    PASS  clocks       32 of 32 items passed, 7533 s
+    PASS  sdc          40 of 40 items passed, 7533 s
+    PASS  macros       7 of 7 items passed, 7644 s
+    PASS  routing      6 of 6 items passed, 9805 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 426 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS scad_srf: 32 passed; not applicable: frozen, antenna
+
+``make handoff`` on this build wrote both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics at SS and FF, constraints by mode, scan chain file and test protocol in 39 s. Neither release run checked the enable check, the mutant proofs or the project's own checks, which this run's ``make signoff`` ran on the same design files.
+
 Clock trees
 -----------
 
@@ -230,7 +313,6 @@ The skews above 25 ps have these causes:
 Not done, and noticed
 ---------------------
 
-- Release 1.0 is not recorded here. The release runs (``signoff run --release``) of both levels started at 17:21 UTC at commit e358d2d, which adds this run's figures to the record, on this run's build. The partition's ended at 18:18 with ``SIGNOFF PASS srf_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels`` (record 18 of 18 within 2%); the top's, with nine jobs beside the partition's four, had passed its checks up to LVS when the machine's out-of-memory killer stopped the sign-off process (13 GB resident) at 18:12, and it gave no verdict. The clean run's top sign-off with eight jobs had passed beside lighter work. The top's release run has to run again with fewer jobs beside it.
 - The sign-off's mutant check still counts 21, 28 and 29 in the partition and 108 and 111 at the top as survivors, because its benches leave out the enable check that catches four of them and it reads no project proof.
 - The enable check takes a partition as idle after settle times of 500 and 1,000 cycles. Its slot-plan rules and its run on the netlists came after this run (see above), and are not part of this run's ``make signoff``; the slot-plan rules do not check when a pass may start.
 - The trim reckons hold on joined nets without parasitics, so the stream input paths keep 24 ps of hold at FF after routing, about three buffers more than they need.

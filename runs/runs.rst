@@ -277,3 +277,5 @@ One row for each run that decided something, at the slow corner (SS) for setup a
      - none over tracks
      - 0
      - 11,825 um² of cells
+
+Release 1.0 is commit e358d2d, on run r13's build. Its release runs (``signoff run --release``, ``SIGNOFF PASS`` at both levels) are in record r13, section Release runs.
