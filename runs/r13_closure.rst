@@ -145,11 +145,11 @@ Own checks (``make own-checks``, every step passed), one line a step with the fi
 
 Mutant 21 joined the enable check's list, and ``make mutant-proofs`` was added, at later commits (c73d80b and 8001c2a), which change no file that the layout or the sign-off reads. Both were run on the same RTL: the enable check caught all four mutants, and the proofs gave mutant 28 equivalent and the control 17 different.
 
-The enable check on the netlists (``make enable-check-netlists``) was added after the run, and ran on this run's final netlists with three simulator threads and two runs at a time, in 84 minutes (the workload run took 49). It watched 132 macros and 234 clock gates in each run, and every figure it prints (idle cycles, BIST and clearing cycles compared, bank reads written back, the largest lags) equals the RTL run's. The copy of the partition netlist with the enable of ``u_accum.g_bank[0].u_rmw.u_sum_gate.u_icg`` tied high failed it::
+The enable check on the netlists (``make enable-check-netlists``) was added after the run, and ran on this run's final netlists twice, with three simulator threads and two runs at a time: at commit 70cdbe3 in 84 minutes, and with the slot-plan rules below at commit f58914d in 86 minutes (the workload run took 48). Both times it watched 132 macros and 234 clock gates in each run, and every figure it prints (idle cycles, BIST and clearing cycles compared, bank reads written back, the largest lags, and the second time the slot-plan counts) equals the RTL run's. The copy of the partition netlist with the enable of ``u_accum.g_bank[0].u_rmw.u_sum_gate.u_icg`` tied high failed it. From the second run::
 
     enable-check-netlist-bad: caught, BENCH FAIL: enable check: clock gate scad_srf_tb.dut.u_part0.u_accum.g_bank[0].u_rmw.u_sum_gate.u_icg.u_enable_watch runs (enable 1, test en...
     enable-check-netlists test=workload: PASS, enable check: 132 macros, 234 clock gates; 2784 idle partiti...
-    (the ten other runs passed alike)
+    (the eleven other runs passed alike)
     enable-check-netlists: PASS, 12 runs and the bad netlist caught
 
 The enable check's slot-plan rules were added after the run too (``make enable-check``, ``make enable-check-mutants``). On the RTL every one of the 12 bench runs passed them, following 2 to 12 base frames a run (the workload run: 12 frames, 16,416 window reads matched with a pass step, 15,552 kernel writes, 15,552 replay reads and 93,312 kernel lookups), and each of the three slot-plan mutants failed them in the workload run::
