@@ -7,7 +7,8 @@ ENABLE_CHECK_FILES = tb/srf_enable_check.sv
 ENABLE_SIM = $(SIM) $(call SIM_DEFINE,SRF_ENABLE_CHECK) --timescale 1ns/1ps --top scad_srf_tb --seed 1
 # mutant number and the bench run that must fail
 ENABLE_MUTANTS = 21:test=bist 29:test=tap 108:test=bist 111:test=tap \
-	slot_column:test=workload slot_replay:test=workload slot_ahead:test=workload
+	slot_column:test=workload slot_replay:test=workload slot_ahead:test=workload \
+	slot_start_rows:test=segments slot_start_replay:test=workload
 
 .PHONY: enable-check enable-check-mutants
 

@@ -235,7 +235,19 @@ package srf_enable_pkg;
                            p, row, column, s_pass_step[p], s_pass_row[p], c - s_pass_cycle[p]));
           s_pass_step[p]++;
         end else begin
-          if (row != s_pass_row[p] + 1 || column != 0)
+          // The pass of row c, the one after the last, starts once the base rows up to min(c + 2, 35)
+          // are whole and the replay of row c - 3 has ended (the window reads of row c - 1 have ended,
+          // as followed above). This comes first, since a base write that meets a window read on its
+          // macro leaves a window that looks like another row's.
+          int next_row;
+          next_row = s_pass_row[p] + 1;
+          if (s_base_next[p] < 36 * ((next_row + 2 > 35 ? 35 : next_row + 2) + 1))
+            fail($sformatf("partition %0d: the pass of row %0d starts before base row %0d is whole", p, next_row,
+                           next_row + 2 > 35 ? 35 : next_row + 2));
+          if (s_replay_next[p] < 36 * (next_row - 2))
+            fail($sformatf("partition %0d: the pass of row %0d starts before the replay of row %0d ends", p,
+                           next_row, next_row - 3));
+          if (row != next_row || column != 0)
             fail($sformatf("partition %0d: a pass starts at row %0d column %0d after the pass of row %0d", p, row,
                            column, s_pass_row[p]));
           s_pass_on[p] = 1;
