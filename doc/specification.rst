@@ -458,7 +458,7 @@ Gated clocks. A clock gate (``srf_clock_gate``, the kit's integrated clock gate)
 
 While the partition is idle, every one of its gated clocks is stopped. A lane or bank clock therefore runs only for a sample or an operation in flight, for readout and clearing, and during reset.
 
-The enable check (``make enable-check``) checks these rules on every core cycle of every testbench run, at the pins of the macro models and of the clock gates, by watchers bound to those modules (``tb/srf_enable_check.sv``), so the same check can run on the RTL and on the netlists. Because it reaches inside the design, it stands beside the testbench runs that sign-off makes and is left out of them (the testbench compiles it only with ``SRF_ENABLE_CHECK`` defined), so the sign-off mutant check does not see what it catches. ``make enable-check-mutants`` patches mutants into a copy of the RTL, and each must fail it: four that keep a macro enabled while idle or out of step in BIST, and three that break the slot plan (steps 36 and 37 of a pass reading column 0, the replay reading in slot A as well, and base rows written four rows ahead). It takes a partition as idle once the input and output streams and the core reset have been quiet for 500 cycles, no BIST run can be in progress, and none of the partition's banks has been enabled for 1,000 cycles, and then requires every enable of the partition at 0 and every one of its gated clocks stopped. In functional mode it requires every bank read to be written back three cycles later to the same address, and every bank write to follow a read of its address three cycles earlier or to write zero. In functional mode, from 16 cycles after a core reset, it also follows the kernel store's slot plan (section "Kernel store and slot plan") from the first base write of each base frame (row 0, column 0), and requires: base writes in pixel order, with a row that a segment left incomplete written again from column 0, each at most three rows ahead of the tensor row and with zero kernel fields; window reads of the clamped rows c - 2 to c + 2 in one column, in slot A, every second cycle through a pass of 38 steps with columns 0 to 35, 35 and 35, and passes in row order, each read after its pixel's base write; kernel writes in slot B, in pixel order, each after its pixel's base write and of the pass row (or the row before it while the next pass runs); replay reads one at a time in slot B, in pixel order, each after its pixel's kernel write, with the replay of row 35 after the pass of row 35; and, after that, kernel lookups only of pixels whose kernels are written. Slot A is taken from the first window read after a reset. At most one kernel-store macro is written in a cycle, and no cycle has exactly two reads. It does not check when a pass may start (the replay condition), nor the data other than the kernel fields' being zero. In a BIST run and the clearing after it, it requires the six kernel-store macros of a partition to share their enable, write enable, address and written word in every cycle, the sixteen banks likewise, and a kernel-store access only together with the same BIST access on the banks. A flattened partition netlist has its clock gates inlined as ICGx1 cells, so ``make enable-check-netlists`` (``SRF_ENABLE_NETLIST`` defined) binds the gate watchers to those cells and watches their gated clocks, and runs every testbench run on the final netlists of both levels. It also runs a copy of the partition netlist with one clock gate's enable tied high, which must fail it.
+The enable check (``make enable-check``) checks these rules on every core cycle of every testbench run, at the pins of the macro models and of the clock gates, by watchers bound to those modules (``tb/srf_enable_check.sv``), so the same check can run on the RTL and on the netlists. Because it reaches inside the design, it stands beside the testbench runs that sign-off makes and is left out of them (the testbench compiles it only with ``SRF_ENABLE_CHECK`` defined), so the sign-off mutant check does not see what it catches. ``make enable-check-mutants`` patches mutants into a copy of the RTL, and each must fail it: four that keep a macro enabled while idle or out of step in BIST, and five that break the slot plan (steps 36 and 37 of a pass reading column 0, the replay reading in slot A as well, base rows written four rows ahead, a pass starting with row c + 2 incomplete, and a pass starting before the replay of row c - 3 has ended). It takes a partition as idle once the input and output streams and the core reset have been quiet for 500 cycles, no BIST run can be in progress, and none of the partition's banks has been enabled for 1,000 cycles, and then requires every enable of the partition at 0 and every one of its gated clocks stopped. In functional mode it requires every bank read to be written back three cycles later to the same address, and every bank write to follow a read of its address three cycles earlier or to write zero. In functional mode, from 16 cycles after a core reset, it also follows the kernel store's slot plan (section "Kernel store and slot plan") from the first base write of each base frame (row 0, column 0), and requires: base writes in pixel order, with a row that a segment left incomplete written again from column 0, each at most three rows ahead of the tensor row and with zero kernel fields; window reads of the clamped rows c - 2 to c + 2 in one column, in slot A, every second cycle through a pass of 38 steps with columns 0 to 35, 35 and 35, each read after its pixel's base write, and passes in row order, the pass of row c starting only once base rows up to min(c + 2, 35) are whole and the replay of row c - 3 has ended; kernel writes in slot B, in pixel order, each after its pixel's base write and of the pass row (or the row before it while the next pass runs); replay reads one at a time in slot B, in pixel order, each after its pixel's kernel write, with the replay of row 35 after the pass of row 35; and, after that, kernel lookups only of pixels whose kernels are written. Slot A is taken from the first window read after a reset. At most one kernel-store macro is written in a cycle, and no cycle has exactly two reads. Of the data it checks only that the base writes' kernel fields are zero. In a BIST run and the clearing after it, it requires the six kernel-store macros of a partition to share their enable, write enable, address and written word in every cycle, the sixteen banks likewise, and a kernel-store access only together with the same BIST access on the banks. A flattened partition netlist has its clock gates inlined as ICGx1 cells, so ``make enable-check-netlists`` (``SRF_ENABLE_NETLIST`` defined) binds the gate watchers to those cells and watches their gated clocks, and runs every testbench run on the final netlists of both levels. It also runs a copy of the partition netlist with one clock gate's enable tied high, which must fail it.
 
 Test
 ----

@@ -152,12 +152,16 @@ The enable check on the netlists (``make enable-check-netlists``) was added afte
     (the eleven other runs passed alike)
     enable-check-netlists: PASS, 12 runs and the bad netlist caught
 
-The enable check's slot-plan rules were added after the run too (``make enable-check``, ``make enable-check-mutants``). On the RTL every one of the 12 bench runs passed them, following 2 to 12 base frames a run (the workload run: 12 frames, 16,416 window reads matched with a pass step, 15,552 kernel writes, 15,552 replay reads and 93,312 kernel lookups), and each of the three slot-plan mutants failed them in the workload run::
+The enable check's slot-plan rules were added after the run too (``make enable-check``, ``make enable-check-mutants``), at commit f58914d, with the rules on when a pass may start at commit 3ec39b1. On the RTL every one of the 12 bench runs passed them at both commits, following 2 to 12 base frames a run (the workload run: 12 frames, 16,416 window reads matched with a pass step, 15,552 kernel writes, 15,552 replay reads and 93,312 kernel lookups), and each of the five slot-plan mutants failed them, in the segments run for ``slot_start_rows`` and in the workload run for the others. At 3ec39b1::
 
     mutant slot_column: caught, BENCH FAIL: enable check: partition 0: window read of row 0 column 0 after step 35 of the pass of row 0, 2 cycles before (cycle 609, ...)
     mutant slot_replay: caught, BENCH FAIL: enable check: partition 0: replay read of row 0 column 1 where row 0 column 0 is next (cycle 624, ...)
     mutant slot_ahead: caught, BENCH FAIL: enable check: partition 0: base write of row 4 while the pass row is 0 (cycle 609, ...)
-    enable-check-mutants: PASS, 7 mutants caught
+    mutant slot_start_rows: caught, BENCH FAIL: enable check: partition 0: the pass of row 2 starts before base row 4 is whole (cycle 689, ...)
+    mutant slot_start_replay: caught, BENCH FAIL: enable check: partition 0: the pass of row 4 starts before the replay of row 1 ends (cycle 841, ...)
+    enable-check-mutants: PASS, 9 mutants caught
+
+In the workload run ``slot_start_rows`` first showed at cycle 26,199, where the partition's own assertion on a base write meeting a window read fired, so its entry uses the segments run, where it shows at cycle 689.
 
 The layout picture in the README is this build's top, drawn by ``scripts/picture.py scad_srf build/scad_srf/6_final.def doc/images/scad_srf.png 1000`` with the cell LEFs and the partition's LEF.
 
@@ -314,7 +318,7 @@ Not done, and noticed
 ---------------------
 
 - The sign-off's mutant check still counts 21, 28 and 29 in the partition and 108 and 111 at the top as survivors, because its benches leave out the enable check that catches four of them and it reads no project proof.
-- The enable check takes a partition as idle after settle times of 500 and 1,000 cycles. Its slot-plan rules and its run on the netlists came after this run (see above), and are not part of this run's ``make signoff``; the slot-plan rules do not check when a pass may start.
+- The enable check takes a partition as idle after settle times of 500 and 1,000 cycles. Its slot-plan rules and its run on the netlists came after this run (see above), and are not part of this run's ``make signoff``. Of the macros' data the slot-plan rules check only that base writes carry zero kernel fields.
 - The trim reckons hold on joined nets without parasitics, so the stream input paths keep 24 ps of hold at FF after routing, about three buffers more than they need.
 - The partition run's lock check had no locked files beside its clone and compared nothing (see above).
 - DRC ran on the deck's sampled windows at both levels.
