@@ -145,7 +145,7 @@ Own checks (``make own-checks``, every step passed), one line a step with the fi
 
 Mutant 21 joined the enable check's list, and ``make mutant-proofs`` was added, at later commits (c73d80b and 8001c2a), which change no file that the layout or the sign-off reads. Both were run on the same RTL: the enable check caught all four mutants, and the proofs gave mutant 28 equivalent and the control 17 different.
 
-The enable check on the netlists (``make enable-check-netlists``) was added after the run, and ran on this run's final netlists twice, with three simulator threads and two runs at a time: at commit 70cdbe3 in 84 minutes, and with the slot-plan rules below at commit f58914d in 86 minutes (the workload run took 48). Both times it watched 132 macros and 234 clock gates in each run, and every figure it prints (idle cycles, BIST and clearing cycles compared, bank reads written back, the largest lags, and the second time the slot-plan counts) equals the RTL run's. The copy of the partition netlist with the enable of ``u_accum.g_bank[0].u_rmw.u_sum_gate.u_icg`` tied high failed it. From the second run::
+The enable check on the netlists (``make enable-check-netlists``) was added after the run, and ran on this run's final netlists three times, with three simulator threads and two runs at a time: at commit 70cdbe3 in 84 minutes; with the slot-plan rules below at commit f58914d in 86 minutes (the workload run took 48); and with the rules on when a pass may start at commit 3ec39b1 in 88 minutes, the first 44 of them beside a CI run. Each time it watched 132 macros and 234 clock gates in each run, and every figure it prints (idle cycles, BIST and clearing cycles compared, bank reads written back, the largest lags, and from the second time the slot-plan counts) equals the RTL run's. The copy of the partition netlist with the enable of ``u_accum.g_bank[0].u_rmw.u_sum_gate.u_icg`` tied high failed it. From the third run::
 
     enable-check-netlist-bad: caught, BENCH FAIL: enable check: clock gate scad_srf_tb.dut.u_part0.u_accum.g_bank[0].u_rmw.u_sum_gate.u_icg.u_enable_watch runs (enable 1, test en...
     enable-check-netlists test=workload: PASS, enable check: 132 macros, 234 clock gates; 2784 idle partiti...
