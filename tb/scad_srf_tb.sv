@@ -109,9 +109,11 @@ module scad_srf_tb;
     end
   end
 
+  localparam longint HCLK_PS = 2000;
+
   initial begin
     #(0.3ns);
-    forever #(1ns) hclk = ~hclk;
+    forever #(HCLK_PS / 2 * 1ps) hclk = ~hclk;
   end
 
   // the clock steps round to zero at a coarser precision
@@ -301,9 +303,7 @@ module scad_srf_tb;
   bit window_enabled = 0;
   bit window_open = 0;
   bit window_closed = 0;
-  longint window_start;
   longint window_end;
-  longint window_samples;
   longint burst_first = -1;
   longint burst_last = -1;
   longint accepted_beats = 0;
@@ -333,6 +333,9 @@ module scad_srf_tb;
     return null;
   endfunction
 
+  // the workload's steady window opens when every partition has been sent a segment of mono frame 2 and
+  // closes when one has been sent a segment of frame 3; its lanes then issue samples of frames 1 and 2,
+  // past the base frame and short of the patch's end, since the buffers hold a few rows at most
   function automatic void track_window(segment item);
     int lowest;
     int highest;
@@ -350,8 +353,6 @@ module scad_srf_tb;
     end
     if (!window_open && !window_closed && lowest >= 2) begin
       window_open = 1;
-      window_start = core_cycle;
-      window_samples = 0;
     end
     if (window_open && highest >= 3) begin
       window_open = 0;
@@ -382,8 +383,6 @@ module scad_srf_tb;
         accepted_beats++;
         if (beat_index > 0 && first_data_cycle < 0)
           first_data_cycle = core_cycle;
-        if (window_open && beat_index > 0 && current.frame >= 1 && current.frame < 8)
-          window_samples += 4;
         if (current.burst) begin
           if (burst_first < 0)
             burst_first = core_cycle;
@@ -980,10 +979,83 @@ module scad_srf_tb;
     enable_stream();
   endtask
 
+  function automatic longint common_period(longint a, longint b);
+    longint x = a;
+    longint y = b;
+    longint t;
+    while (y != 0) begin
+      t = x % y;
+      x = y;
+      y = t;
+    end
+    return a / x * b;
+  endfunction
+
+  // Samples issued to the lanes while the steady window is open, counted exactly from SAMPLES. The
+  // register shows a snapshot that its handshake takes on a core_clk edge, from an hclk edge a few cycles
+  // later. The handshake is a closed loop that no other input steers, and each update of the register
+  // leaves it in the same state, so the delay from the snapshot to the update depends only on where the
+  // core_clk edges fall between the hclk edges at the update. Two updates a whole number of the clocks'
+  // common period apart (138 ns, 200 core cycles of 690 ps) therefore show counts taken exactly that many
+  // core cycles apart. The bench reads SAMPLES in back-to-back transfers, one data phase per hclk cycle,
+  // so that it sees each update at its own edge, and counts from the first update in the window to the
+  // last one in step with it.
+  task automatic count_window_samples(output longint cycles, output longint samples);
+    longint period_ps;
+    longint common_ps;
+    longint edge_ps;
+    longint first_ps;
+    longint last_ps;
+    logic [31:0] shown;
+    logic [31:0] value;
+    logic [31:0] first_value;
+    logic [31:0] last_value;
+    period_ps = longint'(core_low_ps + core_high_ps);
+    common_ps = common_period(period_ps, HCLK_PS);
+    first_ps = -1;
+    last_ps = -1;
+    @(negedge hclk);
+    ahb_hsel = 1;
+    ahb_haddr = SAMPLES;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    @(negedge hclk);
+    shown = ahb_hrdata;
+    while (window_open) begin
+      @(posedge hclk);
+      edge_ps = longint'($realtime / 1ps);
+      @(negedge hclk);
+      value = ahb_hrdata;
+      if ($isunknown(value) || ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("workload: SAMPLES read %h, hreadyout %b, hresp %b", value, ahb_hreadyout, ahb_hresp));
+      if (value != shown) begin
+        if (first_ps < 0) begin
+          first_ps = edge_ps;
+          first_value = value;
+        end else if ((edge_ps - first_ps) % common_ps == 0) begin
+          last_ps = edge_ps;
+          last_value = value;
+        end
+        shown = value;
+      end
+    end
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    @(posedge hclk);
+    if (last_ps < 0)
+      fail($sformatf("workload: no update of SAMPLES a whole number of %0d ps after the first", common_ps));
+    cycles = (last_ps - first_ps) / period_ps;
+    samples = longint'(last_value - first_value);
+  endtask
+
   // tests
   task automatic run_workload();
     int burst_partitions;
     longint burst_samples;
+    longint window_cycles;
+    longint window_samples;
     real engine_msps;
     real burst_msps;
     burst_partitions = PARTITIONS;
@@ -993,10 +1065,15 @@ module scad_srf_tb;
     window_enabled = 1;
     for (int p = 0; p < PARTITIONS; p++)
       plan_patch(p, 4, 0);
-    while (!window_closed)
+    while (!window_open)
       @(posedge core_clk);
-    engine_msps = real'(window_samples) * 1000.0 / (real'(window_end - window_start) * period_ns);
-    $display("window %0d cycles, %0d samples", window_end - window_start, window_samples);
+    count_window_samples(window_cycles, window_samples);
+    engine_msps = real'(window_samples) * 1000.0 / (real'(window_cycles) * period_ns);
+    $display("window %0d cycles, %0d samples issued to the lanes", window_cycles, window_samples);
+    // a partition issues at most one sample every 16 / LANES cycles
+    if (window_cycles < 1000 || window_samples * 16 > window_cycles * PARTITIONS * lanes)
+      fail($sformatf("workload: %0d samples in %0d cycles, above one sample every %0d cycles a partition or too short",
+                     window_samples, window_cycles, 16 / lanes));
     $display("FIGURE engine_msps %0.1f", engine_msps);
     $display("FIGURE engine_lanes %0d", PARTITIONS * lanes);
 
