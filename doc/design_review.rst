@@ -20,7 +20,7 @@ The plan was reviewed twice before the RTL by reviewers who had no part in it an
    * - R2
      - The macros keep their contents through a reset and start unknown, so the first patch after power-up, after a core reset or after BIST adds onto old words.
      - serious
-     - Each partition writes zero to all 256 words of its 16 banks after ``core_rst_n`` releases and after every BIST run, with ``in_ready`` low.
+     - Each partition writes zero to all 256 words of its 16 banks after ``core_rst_n`` releases and after every BIST run. The ingress takes beats during clearing, and the partition processes them once the last word is cleared.
      - ``test=resets``; ``test=bist``; the four-state reset simulation
    * - R3
      - With a four-beat buffer per partition, one mono row holds the stream for 52 cycles and the engine runs at about 23% of peak.

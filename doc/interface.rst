@@ -80,7 +80,7 @@ Top ports
    * - ``tck``, ``tms``, ``tdi``, ``trst_n``
      - in
      - ``tck``
-     - IEEE 1149.1 TAP; ``trst_n`` is asynchronous
+     - TAP (IEEE 1149.1 controller, no boundary-scan register); ``trst_n`` is asynchronous
    * - ``tdo``, ``tdo_en``
      - out
      - ``tck`` falling edge
@@ -94,7 +94,7 @@ Top ports
      - ``tck``
      - scan chains; outputs are 0 outside test mode
 
-The streams follow AXI4-Stream: a beat passes on a rising ``core_clk`` edge with valid and ready high, valid is never withdrawn before its beat passes, and its data is held. Ready may depend on anything. ``s_axis_tready`` is low during a core reset, until the control word has arrived after either reset, while ``CTRL.ENABLE`` is 0, and from the segment boundary after BIST select rises until BIST select falls. ``m_axis_tvalid`` is low during a core reset.
+The streams follow AXI4-Stream: a beat passes on a rising ``core_clk`` edge with valid and ready high, valid is never withdrawn before its beat passes, and its data is held. Ready may depend on anything. ``s_axis_tready`` and ``m_axis_tvalid`` can stay high for up to five ``core_clk`` edges after ``core_rst_n`` falls (six where the fall meets an edge), through the reset synchronizer and the reset stages, and beats that pass on those edges are lost with the patches in progress. ``s_axis_tready`` is then low during a core reset, until the control word has arrived after either reset, while ``CTRL.ENABLE`` is 0, and from the segment boundary after BIST select rises until BIST select falls. ``m_axis_tvalid`` is then low during a core reset.
 
 Partition ports
 ---------------
@@ -148,7 +148,7 @@ Partition ports
 Registers
 ---------
 
-The registers sit on AHB-Lite at ``hclk``, at word addresses in ``ahb_haddr[11:0]``. Every transfer completes in its data phase with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. Only word transfers (``ahb_hsize`` = 2) write; other sizes and unmapped addresses read 0 and ignore writes. A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high.
+The registers sit on AHB-Lite at ``hclk``, at word addresses in ``ahb_haddr[11:0]``. Every transfer completes in its data phase with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. Only word transfers (``ahb_hsize`` = 2) write; other sizes and unmapped addresses read 0 and ignore writes. Bits that the table below does not list read 0 and ignore writes. A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +189,7 @@ The registers sit on AHB-Lite at ``hclk``, at word addresses in ``ahb_haddr[11:0
      - 0
      - samples issued to the lanes of all partitions, modulo 2^32
 
-``STATUS``, ``PATCHES``, ``SAMPLES`` and the error events come from the core through a handshake, and trail the core by at most 32 ``hclk`` cycles. An error event that coincides with a write of 1 to its ``ERROR`` bit is kept. A ``CTRL`` write reaches the core within 16 ``hclk`` cycles; ``SYNCED`` is 0 from the write until then. ``PATCHES`` and ``SAMPLES`` count in the core and return to 0 with a core reset.
+``STATUS``, ``PATCHES``, ``SAMPLES`` and the error events come from the core through a handshake, and trail the core by at most 32 ``hclk`` cycles. An error event that coincides with a write of 1 to its ``ERROR`` bit is kept. A ``CTRL`` write reaches the core within 16 ``hclk`` cycles; ``SYNCED`` is 0 from the write until then. ``PATCHES`` and ``SAMPLES`` count in the core and return to 0 with a core reset. An error event that the core has not yet passed to the ``hclk`` side when either reset comes is lost, so events in the last 32 ``hclk`` cycles before either reset may be lost; ``ERROR`` itself is kept through a core reset.
 
 TAP
 ---
@@ -214,7 +214,7 @@ The instruction register is 4 bits and captures 0b0001. Test-Logic-Reset loads I
    * - 0b0011
      - BIST
      - bypass
-     - BIST select 1 while held; its loading starts one run in each partition
+     - BIST select 1 while held; its rise starts one run in each partition. Loading BIST while BIST is the current instruction starts no run: load another instruction first.
    * - 0b0100
      - STATUS
      - 12 bits: 5:0 BIST done, 11:6 BIST fail of partitions 0 to 5
@@ -239,7 +239,7 @@ Meetings on one resource
    * - segments of several partitions
      - taken in stream order, one whole segment at a time
    * - several partitions with a finished patch
-     - the collector takes them round-robin, starting after the partition it served last, one whole patch at a time
+     - the collector takes them round-robin, starting after the partition it served last, one whole patch at a time; after a core reset it starts at partition 0
    * - an AHB-Lite access during a core reset
      - completes at once; reads return the last values that reached the ``hclk`` side, and a ``CTRL`` write is sent after the core reset ends
    * - an AHB-Lite write of ``CTRL`` while the previous word is in flight
@@ -247,7 +247,7 @@ Meetings on one resource
    * - a core error event in the cycle of a write of 1 to its ``ERROR`` bit
      - the bit stays set
    * - BIST select while traffic flows
-     - input stops at the next segment boundary; a partition starts its run when it is not reading out and is between segments; its patch in accumulation is lost
+     - input stops at the next segment boundary; a partition starts its run when it is not reading out and is between segments. A partition waiting for the collector or reading out, or whose patch has taken its last segment with samples still in the lanes, finishes that patch and its readout first; only a patch still taking segments is lost
    * - a TAP reset during a BIST run
      - the run completes; only a new BIST instruction starts another
    * - scan shift while the functional clocks run

@@ -1,7 +1,7 @@
 Scad-SRF specification
 ======================
 
-Scad-SRF fuses aligned bursts of mono and Bayer color frames onto an output grid of twice the base resolution. It is the super-resolution stage of a phone camera ISP. Six identical partitions (``srf_part``, instances ``u_part0`` to ``u_part5``) each accumulate one 64 x 64-point output patch in sixteen SRAM banks. Shared top logic (``scad_srf``) dispatches the input stream to the partitions, collects their finished patches and normalizes them onto the output stream. The block runs at 1.45 GHz on ASAP7, with full scan, March C- memory BIST and an IEEE 1149.1 TAP.
+Scad-SRF fuses aligned bursts of mono and Bayer color frames onto an output grid of twice the base resolution. It is the super-resolution stage of a phone camera ISP. Six identical partitions (``srf_part``, instances ``u_part0`` to ``u_part5``) each accumulate one 64 x 64-point output patch in sixteen SRAM banks. Shared top logic (``scad_srf``) dispatches the input stream to the partitions, collects their finished patches and normalizes them onto the output stream. The block runs at 1.45 GHz on ASAP7, with full scan, March C- memory BIST and a TAP whose controller follows IEEE 1149.1.
 
 This document is the reference for the RTL, the reference model and the testbench. The port and register view is in the interface description, and the plan of the floorplan and clocks in the sections below.
 
@@ -192,12 +192,12 @@ A mono sample adds to a grid point when the point lies in its footprint. Mono sa
      - largest sum
      - width
    * - Y sum
-     - (255 x 65,535) >> 5 = 522,231
-     - 32 x 522,231 = 16,711,392
+     - (255 x 65,535) >> 5 = 522,232
+     - 32 x 522,232 = 16,711,424
      - 24 bits (16,777,215)
    * - R, G, B sums
-     - 522,231
-     - 8 x 522,231 = 4,177,848
+     - 522,232
+     - 8 x 522,232 = 4,177,856
      - 24 bits
    * - mono weight
      - 255
@@ -220,16 +220,16 @@ A finished patch leaves on ``m_axis`` as 2,048 beats in raster order, two horizo
 Patches
 -------
 
-A patch of partition p is the sequence of segments for p from the end of its previous patch (or from reset) to the first accepted non-base segment whose ``last`` bit is set. It must start with the base frame, which must arrive whole and in row order before any other frame of the patch. The other frames may follow in any order, and segments of different partitions may interleave at segment granularity.
+A patch of partition p is the sequence of segments for p from the end of its previous patch (or from reset) to the first accepted non-base segment whose ``last`` bit is set. It must start with the base frame, which must arrive whole and in row order before any other frame of the patch. The other frames may follow in any order, and segments of different partitions may interleave at segment granularity. A patch starts with its first accepted base segment, even an empty one; a discarded segment starts none.
 
 The partition checks the order. It discards a segment, sets its order error and otherwise ignores the segment (its ``last`` bit too) when the segment is:
 
 * of frame 0, and its first row is not the number of base rows received so far in this patch;
 * of another frame, and the base frame of the patch is not yet complete.
 
-A base segment that ends in the middle of a row leaves that row incomplete, and the next base segment must start at that row again. The ``last`` bit of a base segment is ignored, so a patch always ends on a non-base segment and always holds a whole base frame. A frame sent twice adds twice.
+A base segment that ends in the middle of a row leaves that row incomplete, and the next base segment must start at that row again. Samples of a base row that a segment leaves incomplete are not accumulated; only the row sent again counts. The ``last`` bit of a base segment is ignored, so a patch always ends on a non-base segment and always holds a whole base frame. A frame sent twice adds twice.
 
-The top discards a segment whose ``part`` is 6 or 7 and one whose first beat lacks ``s_axis_tuser[0]``, up to and including its ``s_axis_tlast`` beat, and sets the matching error flag. It reads ``s_axis_tuser[0]`` only at the first beat of a segment.
+The top discards a segment whose ``part`` is 6 or 7 and one whose first beat lacks ``s_axis_tuser[0]``, up to and including its ``s_axis_tlast`` beat, and sets the matching error flag when the segment leaves its input buffer, in stream order. A bad segment taken behind one for a partition that cannot take it yet is therefore flagged only once that one has passed, which can be thousands of cycles later. It reads ``s_axis_tuser[0]`` only at the first beat of a segment.
 
 Partition phases
 ~~~~~~~~~~~~~~~~
@@ -266,7 +266,7 @@ Throughput and the upstream's rules
 
 At ``LANES`` = L a partition accumulates one sample every 16/L cycles: every two cycles at L = 8, which is 725 M samples/s a partition and 4.35 G samples/s for the engine on mono frames, or 90.6 M samples/s a lane. A color beat carries one sample, so color frames are bound by the input port at one sample a cycle for the engine.
 
-A partition's ingress buffers 20 beats, two one-row mono segments. The input stream serves one segment at a time and stalls while the segment's partition has no room, so full rate needs one-row segments sent round-robin over the partitions that are accumulating. A partition stops taking beats while it waits and reads out, for 2,048 cycles or more. The upstream must leave a partition out of its rotation from that partition's last segment until the patch has left on ``m_axis`` (the partition's phase returns to idle, or the patch's last output beat is seen), and serve the others meanwhile. It should stagger patch ends by at least 2,048 cycles, because the collector reads out one partition at a time.
+A partition's ingress buffers 20 beats, two one-row mono segments. The input stream serves one segment at a time and stalls while the segment's partition has no room, so full rate needs one-row segments sent round-robin over the partitions that are accumulating. A partition waits and reads out for 2,048 cycles or more, and meanwhile takes beats only until its 20-beat buffer is full. The upstream must leave a partition out of its rotation from that partition's last segment until the patch has left on ``m_axis`` (the partition's phase returns to idle, or the patch's last output beat is seen), and serve the others meanwhile. It should stagger patch ends by at least 2,048 cycles, because the collector reads out one partition at a time.
 
 The base frame runs at the rate of its tensor pass, 76 cycles a row, instead of 72, and its last sample enters the lanes at most 3,200 cycles after its first data beat at L = 8 when the input never stalls.
 
@@ -336,7 +336,7 @@ Readout and clearing
 
 Readout reads beat n's two points from their two banks, sends them on ``out_data`` (the even point in bits 127:0) and writes zero to both words three cycles after the read, through the read-modify-write pipeline with the operand deselected. Within a row a bank is read every second beat, so a beat is held back for one cycle when its bank was read exactly three cycles earlier, because that read's clearing write takes the port then. A patch of 2,048 beats leaves in about 2,053 cycles while ``out_ready`` stays high. ``out_last`` marks beat 2,047.
 
-Clearing after reset and after BIST writes zero to all 256 words of the 16 banks in parallel, in 256 cycles, while ``in_ready`` is low.
+Clearing after reset and after BIST writes zero to all 256 words of the 16 banks in parallel, in 256 cycles. The phase reads 4 (clearing) while ``rst_n`` is low and for 263 cycles after ``rst_n`` rises or a March run ends: the 256 zero writes and the pipeline. The ingress takes beats during clearing, from one cycle after ``rst_n`` rises, and the partition processes them once the last word is cleared.
 
 Clocks, resets and modes
 ------------------------
@@ -465,7 +465,7 @@ Test
 
 The SCAN instruction sets test mode, which sends ``tck`` to every root and bypasses the reset synchronizers. Shift and capture run at 50 MHz. Each partition has six chains and the top four, balanced within 3% at each level and ordered by placement. Top chain 6p + c is chain c of partition p, and chains 36 to 39 are the top's own. The TAP's registers are not scanned. A lockup latch closes each partition chain ahead of ``scan_out``, and one stands at every change of clock domain in the top's chains. Scan outputs are gated by test mode. Clock gates take ``scan_en`` as their test enable.
 
-The BIST instruction sets BIST select. Its rising edge starts one run of each partition's March C- controller, which tests the partition's 22 macros in parallel at the core clock: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0) over 256 words, with all-zero and all-one words, about 2,600 cycles. A partition starts its run once it is not reading out and is between segments. A patch in accumulation is abandoned, and the beats still buffered are processed afterwards under the order rules. The input stream stops at the next segment boundary while BIST select is 1. After the run the partition clears its banks and returns to idle. The STATUS instruction shifts out six done bits (bits 5:0) and six fail bits (11:6). BIST signals are registered beside each macro, so the BIST mux adds one mux level to the read-modify-write loop.
+The BIST instruction sets BIST select. Its rising edge starts one run of each partition's March C- controller, which tests the partition's 22 macros in parallel at the core clock: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0) over 256 words, with all-zero and all-one words, about 2,600 cycles. A partition starts its run once it is not reading out and is between segments. A partition that is waiting for the collector or reading out finishes its readout before its run, and one whose patch has taken its last segment, with samples still in the lanes, finishes that patch and its readout first. Only a patch that is still taking segments is lost, and the beats still buffered are processed afterwards under the order rules. The input stream stops at the next segment boundary while BIST select is 1. After the run the partition clears its banks and returns to idle. The STATUS instruction shifts out six done bits (bits 5:0) and six fail bits (11:6). BIST signals are registered beside each macro, so the BIST mux adds one mux level to the read-modify-write loop.
 
 Reset of the core during a run ends the run with done and fail at 0.
 
