@@ -243,10 +243,11 @@ include ir.mk
 
 # The full sign-off from a clean checkout. The partition is built first, with its views. Its
 # sign-off then runs beside the top's layout, which needs only those views and its GDS, and the
-# top's sign-off and the project's own checks (of what the command does not measure) start once
-# the top's layout stands. The top's check of its levels is among the last that its run makes,
-# and reads the partition's finished run. Each step logs to build/signoff/logs; every step runs,
-# and the target fails if any failed.
+# top's sign-off starts once the top's layout stands. The project's own checks (of what the command
+# does not measure) wait for the partition's sign-off to end: with the three together, and the
+# netlist enable check's two whole-netlist simulations, run r14 ran out of memory. The top's
+# check of its levels is among the last that its run makes, and reads the partition's finished
+# run. Each step logs to build/signoff/logs; every step runs, and the target fails if any failed.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_JOBS_srf_part ?= 4
 SIGNOFF_JOBS_scad_srf ?= 8
@@ -265,13 +266,14 @@ signoff:
 	if $(MAKE) --no-print-directory top-layout; then \
 		$(MAKE) --no-print-directory signoff-run-scad_srf SIGNOFF_JOBS=$(SIGNOFF_JOBS_scad_srf) \
 			> $(SIGNOFF_LOGS)/signoff-run-scad_srf.log 2>&1 & top=$$!; \
+		wait $$part || failed="$$failed signoff-run-srf_part"; \
 		$(MAKE) --no-print-directory own-checks THREADS=3 > $(SIGNOFF_LOGS)/own-checks.log 2>&1 \
 			|| failed="$$failed own-checks"; \
 		wait $$top || failed="$$failed signoff-run-scad_srf"; \
 	else \
 		failed="$$failed top-layout"; \
+		wait $$part || failed="$$failed signoff-run-srf_part"; \
 	fi; \
-	wait $$part || failed="$$failed signoff-run-srf_part"; \
 	for log in $(SIGNOFF_LOGS)/signoff-run-srf_part.log $(SIGNOFF_LOGS)/signoff-run-scad_srf.log $(SIGNOFF_LOGS)/own-checks.log; do \
 		test -f $$log && grep -E '^SIGNOFF |^== |: (PASS|FAIL)' $$log; \
 	done; \
