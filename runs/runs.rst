@@ -277,5 +277,23 @@ One row for each run that decided something, at the slow corner (SS) for setup a
      - none over tracks
      - 0
      - 11,825 um² of cells
+   * - r14
+     - partition, from an empty build at commit 7f0156f on a replaced machine (lane rate counted at the lanes)
+     - final, extracted; full sign-off
+     - +4.0 ps (sign-off +5.6 ps)
+     - 0
+     - +9.4 ps (sign-off +9.0 ps)
+     - none over tracks
+     - 0
+     - 9,714 um² of cells
+   * - r14
+     - top, from the same build; its full sign-off stopped out of memory, the checks that read the testbench run apart
+     - ECO and Vt stage, extracted; partial sign-off
+     - +10.6 ps
+     - 0
+     - +3.0 ps
+     - none over tracks
+     - 0
+     - 11,825 um² of cells
 
 Release 1.0 is commit e358d2d, on run r13's build. Its release runs (``signoff run --release``, ``SIGNOFF PASS`` at both levels) are in record r13, section Release runs.

@@ -2,11 +2,11 @@ name,figure,value
 scad_srf,bench_base_cycles,5553
 scad_srf,bench_burst_msps,1579.1
 scad_srf,bench_engine_lanes,24
-scad_srf,bench_engine_msps,2181
+scad_srf,bench_engine_msps,2175
 scad_srf,cell_area_um2,11825.4
 scad_srf,core_area_um2,439628
 scad_srf,die_area_um2,442745
-scad_srf,engine_msps_per_lane,90.875
+scad_srf,engine_msps_per_lane,90.625
 scad_srf,excepted_endpoints,492
 scad_srf,exceptions,30
 scad_srf,hold_slack_ns,0.002671
@@ -20,7 +20,7 @@ scad_srf,wire_length_um,783904
 srf_part,bench_base_cycles,5553
 srf_part,bench_burst_msps,1579.1
 srf_part,bench_engine_lanes,24
-srf_part,bench_engine_msps,2181
+srf_part,bench_engine_msps,2175
 srf_part,cell_area_um2,9713.5
 srf_part,core_area_um2,61007.3
 srf_part,die_area_um2,61372.2
