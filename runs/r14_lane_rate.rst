@@ -104,9 +104,26 @@ A full run of the top alone takes about 2 h 50 min, which did not fit in this se
     SIGNOFF PARTIAL scad_srf (not signed off): 6 passed; ...
     PASS  power        5 of 5 items passed, 539 s
 
+Then the top's timing checks ran on the same build (``--only parasitics,electrical,slack,corners -j 8``, 13:07 to 13:47 UTC)::
+
+    PASS  parasitics   3 of 3 items passed, 2394 s
+    PASS  electrical   25 of 25 items passed, 2395 s
+    PASS  slack        90 of 90 items passed, 2400 s
+    PASS  corners      17 of 17 items passed, 2400 s
+
+Setup is +14.1 ps at SS in the functional mode and hold +2.7 ps at FF in the shift mode, run r13's figures.
+
+A last partial run (``--only grid,drc,ir,clocks,sdc,constrained,exceptions,macros,routing,levels,faults -j 10``, from 13:53 UTC) was stopped at 15:00 to leave time to land, after these had passed::
+
+    PASS  grid         7 of 7 items passed, 2805 s
+    PASS  macros       7 of 7 items passed, 3369 s
+    PASS  drc          3 of 3 items passed, 3403 s
+
+The DRC read the deck's sample of the die's windows, as before.
+
 The goals read 90.625 M samples/s a lane (at least 90.6), 442,745 um² of die and 1,579.1 M samples/s over whole bursts. The mutant check caught 30 of 30 and 18 of 20 in control logic, with survivors 108 and 111 as in run r13. Power is 738.946 mW, the recorded figure. The record changed only in ``bench_engine_msps`` (2,181 to 2,175 at both levels) and ``engine_msps_per_lane`` (90.875 to 90.625).
 
-Not run on the top in this run: grid, DRC, parasitics, electrical, slack, corners, IR, exceptions, constrained, clocks, sdc, macros, routing, levels, faults and the comparison with the record. They judge the layout, the constraints and the partition's run, none of which the testbench change touches, and they passed on run r13's build in its ``make signoff`` and its release run. This build's top is taken to be run r13's from its figures (every flow, flat timing and IR figure above, and the placement check's areas) and its picture, not from a comparison of files, since run r13's build was not on the replaced machine. ``make signoff`` now starts the own checks only after the partition's sign-off ends (commit 9904024), which a full run has yet to try.
+Not run to the end on the top in this run: IR, exceptions, constrained, clocks, sdc, routing, levels, faults and the comparison with the record. They judge the layout, the constraints and the partition's run, none of which the testbench change touches, and they passed on run r13's build in its ``make signoff`` and its release run. This build's top is taken to be run r13's from its figures (every flow, flat timing and IR figure above, and the placement check's areas) and its picture, not from a comparison of files, since run r13's build was not on the replaced machine. ``make signoff`` now starts the own checks only after the partition's sign-off ends (commit 9904024), which a full run has yet to try.
 
 Own checks (``make own-checks``), one line a step with the figures from its report::
 
