@@ -336,7 +336,7 @@ Readout and clearing
 
 Readout reads beat n's two points from their two banks, sends them on ``out_data`` (the even point in bits 127:0) and writes zero to both words three cycles after the read, through the read-modify-write pipeline with the operand deselected. Within a row a bank is read every second beat, so a beat is held back for one cycle when its bank was read exactly three cycles earlier, because that read's clearing write takes the port then. A patch of 2,048 beats leaves in about 2,053 cycles while ``out_ready`` stays high. ``out_last`` marks beat 2,047.
 
-Clearing after reset and after BIST writes zero to all 256 words of the 16 banks in parallel, in 256 cycles. The phase reads 4 (clearing) while ``rst_n`` is low and for 263 cycles after ``rst_n`` rises or a March run ends: the 256 zero writes and the pipeline. The ingress takes beats during clearing, from one cycle after ``rst_n`` rises, and the partition processes them once the last word is cleared.
+Clearing after reset and after BIST writes zero to all 256 words of the 16 banks in parallel, in 256 cycles. The phase reads 4 (clearing) while ``rst_n`` is low and returns to 0 on the 263rd ``core_clk`` edge after ``rst_n`` rises, or on the 262nd edge after the one on which ``bist_done`` rises at the end of a March run. These cycles are the 256 zero writes and the pipeline. The ingress takes beats during clearing, from one cycle after ``rst_n`` rises, and the partition processes them once the last word is cleared.
 
 Clocks, resets and modes
 ------------------------
