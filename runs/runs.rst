@@ -295,5 +295,23 @@ One row for each run that decided something, at the slow corner (SS) for setup a
      - none over tracks
      - 0
      - 11,825 um² of cells
+   * - r15
+     - partition, from an empty build at commit 196939c, ``make signoff`` with its own checks after the partition's sign-off
+     - final, extracted; full sign-off
+     - +4.0 ps (sign-off +5.6 ps)
+     - 0
+     - +9.4 ps (sign-off +9.0 ps)
+     - none over tracks
+     - 0
+     - 9,714 um² of cells
+   * - r15
+     - top, from the same build
+     - ECO and Vt stage, extracted; full sign-off
+     - +10.6 ps (sign-off +14.1 ps)
+     - 0
+     - +3.0 ps (sign-off +2.7 ps)
+     - none over tracks
+     - 0
+     - 11,825 um² of cells
 
 Release 1.0 is commit e358d2d, on run r13's build. Its release runs (``signoff run --release``, ``SIGNOFF PASS`` at both levels) are in record r13, section Release runs.
